@@ -1,0 +1,378 @@
+Felgueiras-MCM plan
+===================
+
+Felgueiras-MCM turns up to four OFDM carriers into two composite antenna
+streams. Each slot takes frequency-domain subcarriers, runs a 2,048- or
+1,024-point IFFT in a pair of ping-pong SRAM banks, adds the cyclic prefix
+with windowed overlap-and-add (WOLA), and interpolates by eight to
+245.76 Msps. A shared rotator moves each carrier to its place in the 200 MHz
+band, a summation crossbar builds the two antenna sums, and a DDR converter
+interface sends them out with a forwarded clock per antenna. The block is one
+flat level, ``felgueiras``, in ASAP7 at 1.0 GHz at the slow corner (SS,
+0.63 V, 100 C).
+
+The ports, registers and reset behaviour are in :doc:`interface`. This page
+gives the units, the arithmetic, the clocks and the floorplan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+     - job
+   * - ``u_input``
+     - ``felg_input``
+     - core_clk
+     - capture flops at the west pins, slot demux, load control and a packer
+       per slot that makes one 256-bit bank word of four beats
+   * - ``u_slot[s]``
+     - ``felg_slot``
+     - gated core_clk
+     - two banks (``felg_bank``, one fakeram7_256x256 each), radix-2 DIF
+       IFFT with one real multiplier, playout with prefix and WOLA
+   * - ``u_interp[s]``
+     - ``felg_interp``
+     - gated core_clk
+     - three half-band interpolators by two, 30.72 to 245.76 Msps
+   * - ``u_twiddle``
+     - ``felg_twiddle``
+     - core_clk
+     - twiddle RAM (fakeram_256x64 behind ``felg_twiddle_ram``), fixed read
+       schedule, AHB access in free cycles
+   * - ``u_rotator``
+     - ``felg_rotator``
+     - core_clk
+     - a 32-bit oscillator per slot and one pipelined CORDIC, one slot a cycle
+   * - ``u_crossbar``
+     - ``felg_crossbar``
+     - core_clk
+     - gain, routing, sum and saturation for each antenna
+   * - ``u_frames``
+     - ``felg_frame_seq``
+     - core_clk
+     - frame sequencer, frame counter and sample ticks
+   * - ``u_dac``
+     - ``felg_dac``
+     - core_clk, dac_clk
+     - one asynchronous FIFO for both antennas, serializer, DDR launch pairs
+   * - ``u_regs``
+     - ``felg_regs``
+     - hclk, core_clk
+     - AHB-Lite target, registers, request and acknowledge to the core
+   * - ``u_clocks``
+     - ``felg_clocks``
+     - all
+     - scan clock muxes and reset synchronizers
+
+Wrappers hold every part that synthesis must not restructure:
+``felg_clock_mux`` (scan mux at a clock root), ``felg_clock_gate`` (ASAP7
+ICG, test enable on ``scan_en``), ``felg_sync`` (two-flop synchronizer),
+``felg_reset_sync`` (two flops on a reset input), ``felg_ddr_out`` (the
+output multiplexer selected by dac_clk), ``felg_bank`` and
+``felg_twiddle_ram`` (the SRAMs). ``NUM_SLOTS`` (3 or 4, default 4) sets the
+number of slots; shared constants are in ``felg_pkg``.
+
+Rates
+-----
+
+Every slot runs at 30.72 Msps. A 2,048-point symbol with normal prefix takes
+2,192 samples (2,208 for the first of each half millisecond), which is 71,354
+core cycles at least. A 1,024-point symbol takes 1,096 samples (1,112), or
+35,677 cycles.
+
+The IFFT needs (N/2) log2 N butterflies of four cycles each, because the one
+real multiplier makes the four products of each complex multiply. That is
+45,056 cycles for 2,048 points (63% of the shortest period) and 20,480 for
+1,024 points (57%), plus about 20 cycles a stage to drain the pipeline. The
+source therefore has the first 26,000 cycles of each 2,048-point period, and
+15,000 of each 1,024-point period, to deliver the next symbol of the slot.
+
+The back end works in frames of four core cycles. In each frame every slot
+hands one 245.76 Msps sample to the rotator, one slot per cycle, and the
+crossbar writes one sample per antenna into the FIFO. Frames offer
+250 Msps against the converter's 245.76 Msps, so the sequencer starts a frame
+only when the FIFO has room for it and for every frame still in flight. All
+units upstream run on demand from the frames, so dac_clk is the sample-rate
+reference of the whole block.
+
+Arithmetic
+----------
+
+All values are two's complement unless called unsigned. ``sat16(x)`` clamps
+to -32,768 to 32,767. ``rs(x, 1)`` is ``(x + 1) >> 1`` and ``rs(x, 0)`` is
+``x``, with ``>>`` an arithmetic shift (floor). Complex values are handled as
+I (real) and Q (imaginary) separately with the same rule.
+
+Twiddles
+~~~~~~~~
+
+Entry k (0 to 511) of the twiddle table holds
+``cos = round(32767 cos(2 pi k / 2048))`` and
+``sin = round(32767 sin(2 pi k / 2048))``, with Python's round. A stage
+needs W^k for k from 0 to 1,023. For k = 512 + r the entry r is used as
+``(-sin) + j cos``. The products are formed exactly, so this costs no
+precision.
+
+Transform
+~~~~~~~~~
+
+The bank holds X[k], k = 0 to N-1, with bin k in word k >> 3, lane k & 7
+(bits 32 lane + 31 to 32 lane, I in the low half). The transform is an
+in-place radix-2 decimation-in-frequency IFFT over stages i = 0 to
+log2 N - 1. Stage i has span h = N / 2^(i+1). For each pair of positions a
+and a + h, with a mod 2h < h and j = a mod 2h, and twiddle index
+k = j 2^i (2,048 / N):
+
+::
+
+    sh = SCALE bit i
+    a' = sat16(rs(A + B, sh))
+    d  = sat16(rs(A - B, sh))
+    B' = (Dr Wr - Di Wi + 2^14) >> 15   saturated to 16 bits   (I)
+         (Dr Wi + Di Wr + 2^14) >> 15   saturated to 16 bits   (Q)
+
+where W = Wr + j Wi = W^k. After the last stage, position p holds time
+sample x[bitrev(p)], with bitrev over log2 N bits. The order of butterflies
+within a stage does not change the result. The default ``SCALE`` halves every
+stage, so x = IDFT(X) / N (1 / 2,048 or 1 / 1,024) before rounding.
+
+Prefix and window
+~~~~~~~~~~~~~~~~~
+
+For period n with prefix L and window W, the extended symbol is
+``e[t] = x[(t - L) mod N]`` for t = 0 to L + N + W - 1. The rise
+coefficients are ``rise[t] = round(32768 * 0.5 * (1 - cos(pi (t + 0.5) / W)))``
+and ``fall[t] = 32768 - rise[t]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - W
+     - rise[0 ... W-1]
+   * - 4
+     - 1247, 10114, 22654, 31521
+   * - 8
+     - 315, 2761, 7282, 13188, 19580, 25486, 30007, 32453
+   * - 16
+     - 79, 705, 1935, 3719, 5990, 8661, 11628, 14778, 17990, 21140, 24107,
+       26778, 29049, 30833, 32063, 32689
+
+The period plays ``y[t]`` for t = 0 to L + N - 1:
+
+::
+
+    y[t] = sat16(((e[t] rise[t] + 2^14) >> 15) + ((tail[t] fall[t] + 2^14) >> 15))   t < W
+    y[t] = e[t]                                                                   t >= W
+
+where ``tail[t] = e'[L' + N + t] = x'[t]`` comes from the period before
+(e', L', x' its extended symbol, prefix and samples), and is zero before
+period 0 and after an all-zero period. An underrun period uses e = 0. With
+W = 0 there is no window. After the last period of a disabled slot the slot
+plays ``(tail[t] fall[t] + 2^14) >> 15`` for t < W and then 32 zeros.
+
+Interpolators
+~~~~~~~~~~~~~
+
+Each of the three stages doubles the rate. A stage with K coefficient pairs
+and input u (u[m] = 0 for m < 0) gives, for each input index n:
+
+::
+
+    v[2n]     = sat16((sum over i < K of a[i] (u[n-K+1+i] + u[n-K-i]) + 2^14) >> 15)
+    v[2n + 1] = u[n - K + 1]
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - rate out (Msps)
+     - K
+     - a[0 ... K-1]
+   * - 1
+     - 61.44
+     - 6
+     - 20356, -5559, 2205, -809, 230, -39
+   * - 2
+     - 122.88
+     - 3
+     - 19381, -3486, 489
+   * - 3
+     - 245.76
+     - 2
+     - 18503, -2119
+
+Each set sums to 16,384, so the DC gain is one. The coefficients are least
+squares half-band designs with a 9 MHz pass band, about 77 dB of image
+rejection. The slot's stream p[m] (periods from period 0 on) is the input of
+stage 1, and the output of stage 3 is the slot's 245.76 Msps stream v3[k],
+where k counts frames from ``START_FRAME``. So v3[k] depends on p up to
+p[k >> 3].
+
+Rotator
+~~~~~~~
+
+The oscillator of slot s has phase ``phi[k] = (phi[k-1] + F) mod 2^32`` with
+``phi[0] = 0`` and F the ``NCO_FREQ`` in force in frame k-1. The CORDIC
+rotates v3[k] by phi[k] (counter-clockwise, so a positive F moves the carrier
+up in frequency):
+
+::
+
+    p  = phi >> 14                        18 bits, a turn is 2^18
+    q  = (p[17:16] + p[15]) mod 4         quadrant
+    z  = p[15:0] as signed 16 bits        -45 to +45 degrees
+    (x, y) = (I, Q), (-Q, I), (-I, -Q), (Q, -I) for q = 0, 1, 2, 3, exact, then times 4
+    for i = 0 to 15:
+        if z >= 0:  x, y, z = x - (y >> i), y + (x >> i), z - atan[i]
+        else:       x, y, z = x + (y >> i), y - (x >> i), z + atan[i]
+    r = ((x + 2) >> 2, (y + 2) >> 2)      18 bits signed
+
+with ``atan[i] = round(atan(2^-i) 2^18 / (2 pi))`` = 32768, 19344, 10221,
+5188, 2604, 1303, 652, 326, 163, 81, 41, 20, 10, 5, 3, 1. x and y never leave
+20 bits. The output carries the CORDIC gain of 1.6468, which the crossbar
+gain takes out. A slot that is not busy gives r = 0 and holds phi at 0.
+
+Crossbar
+~~~~~~~~
+
+For antenna a, over the slots with ``ROUTE`` bit a set:
+
+::
+
+    acc  = sum of r_s G_s,a          r 18 bits signed, G 16 bits unsigned
+    out  = sat16((acc + 2^13) >> 14)
+
+The FIFO entry of a frame is ``{Q1, I1, Q0, I0}`` (antenna 1 high).
+
+Unit boundaries
+---------------
+
+Signals between units are named from the driver's side. ``frame_go`` is the
+sequencer's one-cycle pulse that starts a frame, ``sample_tick`` is
+``frame_go`` in every eighth frame, and ``frame_count`` counts frames.
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signals
+   * - ``u_input``
+     - ``u_slot[s]``
+     - ``load_we``, ``load_addr[7:0]``, ``load_data[255:0]``, ``load_done``
+       (last word of the symbol written)
+   * - ``u_slot[s]``
+     - ``u_input``
+     - ``load_open`` (pulse: a bank opened, wait for ``sc_sos``),
+       ``load_abort`` (pulse: drop the partial symbol, no bank open),
+       ``cfg_n2048``
+   * - ``u_slot[s]``
+     - ``u_twiddle``
+     - ``tw_req``, ``tw_addr[7:0]`` (RAM word), only in cycles with
+       ``tw_phase`` = s
+   * - ``u_twiddle``
+     - ``u_slot[*]``
+     - ``tw_phase[1:0]`` (core cycle mod 4), ``tw_rdata[63:0]``, valid
+       ``TW_LATENCY`` cycles after the request
+   * - ``u_slot[s]``
+     - ``u_interp[s]``
+     - ``play_sample[31:0]`` for the coming ``sample_tick``, ``play_live``
+       (periods running or draining)
+   * - ``u_interp[s]``
+     - ``u_rotator``
+     - ``interp_sample[31:0]`` for the current frame, ``interp_live``
+   * - ``u_rotator``
+     - ``u_crossbar``
+     - ``rot_valid``, ``rot_slot[1:0]``, ``rot_i[17:0]``, ``rot_q[17:0]``,
+       ``rot_last`` (last slot of a frame)
+   * - ``u_crossbar``
+     - ``u_dac``
+     - ``fifo_write``, ``fifo_data[63:0]``
+   * - ``u_dac``
+     - ``u_frames``
+     - ``fifo_space[4:0]`` (free entries seen on the write side),
+       ``fifo_ready`` (write side out of reset)
+   * - ``u_regs``
+     - units
+     - the core copy of each slot's configuration, ``clear_drop``,
+       ``clear_underrun``, ``clear_bad_slot``
+   * - units
+     - ``u_regs``
+     - per-slot status (count, busy, playing, bank states, drops,
+       start frame), sticky events, ``frame_count``; twiddle access request
+       and answer
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - core_clk
+     - port ``core_clk``, middle of the south edge
+     - 1.000 ns
+     - main clock
+   * - hclk
+     - port ``hclk``, north edge
+     - 4.000 ns
+     - asynchronous to the rest
+   * - dac_clk
+     - port ``dac_clk``, east edge beside the converter pins
+     - 2.0345 ns
+     - asynchronous to the rest
+   * - fwd_clk0, fwd_clk1
+     - generated at ``fwd_clk[0]``, ``fwd_clk[1]`` from dac_clk
+     - 2.0345 ns
+     - forwarded, edge aligned
+   * - scan_clk
+     - port ``scan_clk``
+     - 10.000 ns
+     - scan shift only
+
+Each functional clock passes a scan mux (``felg_clock_mux``) at its root that
+selects scan_clk when ``scan_mode`` is high. The 20 DDR output muxes take
+their select straight from the dac_clk port, ahead of the scan mux, so the
+lane budget carries no scan mux delay. Only the launch flops are behind it.
+
+Clock gates stop a slot's engine and interpolators while the slot is idle.
+Every flop has a synchronous reset or none. Each reset input passes two flops
+in its own domain. The synchronized reset of a domain also opens every clock
+gate in it, so a gated unit is reset too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - scheme
+   * - hclk to core_clk, configuration
+     - held registers, toggle request and acknowledge, each through two flops
+   * - hclk to core_clk, twiddle and status access
+     - the same handshake; AHB waits with ``ahb_hreadyout`` low
+   * - core_clk to hclk, flags and slot busy
+     - levels through two flops
+   * - core_clk to dac_clk, samples
+     - one asynchronous FIFO of 16 entries of 64 bits, Gray pointers, for
+       both antennas
+   * - dac_clk to hclk, underflow
+     - level through two flops
+   * - resets between domains
+     - each end of a crossing stays in reset until both domains are out of
+       reset, each learning the other's state through two flops
+
+One FIFO with one pair of pointers carries both antennas, so samples written
+in one frame always leave in the same bit times. With a FIFO for each
+antenna, the two read sides could start a dac_clk cycle apart after a reset,
+depending on where each write pointer crossed, and stay so.
+
+There are two modes, ``func`` and ``shift``. In shift, ``scan_mode`` and
+``scan_en`` are 1 and scan_clk drives every flop. The chains never mix clock
+domains (six core_clk chains, one hclk, one dac_clk), falling-edge flops lead
+their chain, and no chain ends on a synchronizer's first stage.
