@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed twice before the RTL was written, from the requirements
+and the plan alone, by working concrete cases through it. Each finding below
+gives the failing case, the change that the specification now carries, and
+the testbench run or flow run that must show it. The runs are those of
+``tb/README.rst``; "sign-off" means the timing and lane checks on the routed
+database.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A toggle handshake depends on parity under a one-domain reset. After
+       an even number of transfers req = ack = 0, so an hresetn that clears
+       req changes nothing and the core never sees the defaults. A core reset
+       with req = 1 replays an old access.
+     - serious
+     - Both ends of each crossing stay in reset until both domains are out of
+       reset, and the core then takes a full copy of the held registers.
+     - runs ``core_reset`` and ``hclk_reset``
+   * - 2
+     - One slot's early symbol held ``sc_ready`` low for about 45,000 cycles,
+       so another slot's load window passed and it underran.
+     - serious
+     - ``sc_ready`` is low only in core reset. Beats for a slot with no open
+       bank are dropped and counted, a late symbol is discarded and its
+       period played as zeros with an underrun flag, and bank states and the
+       period count are readable.
+     - run ``staggered``
+   * - 3
+     - A mode change at a symbol boundary plays a 2,048-point bank as 1,024
+       points, or leaves the first 2,048-point symbol too little time.
+     - serious
+     - Mode, window and scaling are writable only while the slot is disabled
+       and idle, else ERROR. An enabled slot plays zeros until its first
+       symbol is ready.
+     - run ``mode_change``
+   * - 4
+     - A disabled slot kept feeding its last sample (a steady tone), and a
+       closed clock gate kept the synchronous reset from its flops.
+     - serious
+     - The synchronized reset opens every gate. A disabled slot adds its
+       suffix to zeros, flushes its interpolators, goes idle, then gates. An
+       idle slot contributes zero.
+     - run ``disable``
+   * - 5
+     - Two configuration writes in consecutive cycles found the held register
+       busy and one was lost, leaving a phase step.
+     - serious
+     - A configuration write waits with ``ahb_hreadyout`` low while the
+       previous request is unacknowledged.
+     - run ``ahb_b2b``
+   * - 6
+     - The first 1,024-point stage needs 0.25 twiddle reads a cycle, leaving
+       AHB no free cycle for about 2,048 cycles.
+     - minor
+     - Word positions p and p + 32 share their cached twiddles (a factor of
+       j apart), so reads stay at 0.125 a cycle and AHB waits at most eight
+       cycles.
+     - run ``twiddle_rate``
+   * - 7
+     - Beats of two slots can interleave, so each slot needs its own packer,
+       which the input estimate left out.
+     - minor
+     - A packer per slot; the estimate was raised to 1,300 cells.
+     - first synthesis, ``runs/``
+   * - 8
+     - Every bank and twiddle input fails hold: 50 ps macro hold plus 10%
+       and 10 ps uncertainty against a flop's 20 to 45 ps clock to output.
+     - serious
+     - Each bank's clock pin leads its channel flops by 30 to 60 ps (one
+       buffer level up the tree); the remaining hold cells are in the
+       estimate.
+     - clock tree and routed runs, hold cell count and macro lead in
+       ``runs/``
+   * - 9
+     - Dropping the forwarded clocks' setup uncertainty eased a requirement.
+       With the 61 ps that the requirements give, a lane must arrive between
+       40 and 11 ps ahead of its clock.
+     - serious
+     - The limits keep 61 ps. The path from the dac_clk port to the pins is
+       kept near 100 ps, and each forwarded clock gets a matched delay of
+       about 25 ps after its mux.
+     - sign-off timing of the lanes at SS and FF, and the lane report
+   * - 10
+     - A 42 um twiddle RAM in a 43 um band covers the die centre and blocks
+       the south gap that core_clk climbs.
+     - minor
+     - The RAM goes 20 um east of the centre, or to the east column if the
+       band is under 50 um. The clock root stays at the centre.
+     - floorplan run and its picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 11
+     - With a FIFO for each antenna, the two read sides can start a dac_clk
+       cycle apart after a reset, depending on where each write pointer
+       crossed, and stay so. A carrier at +90 MHz on both antennas is then
+       66 degrees apart.
+     - serious
+     - One FIFO with one pair of pointers carries both antennas, and one
+       serializer sends both.
+     - every run: the lane receiver checks that both antennas' frame lanes
+       rise in the same bit time
+   * - 12
+     - hresetn alone took a full copy of the defaults into a running slot,
+       which switched an NR symbol to LTE timing in mid-period.
+     - serious
+     - After an hclk reset a running slot takes only ``ENABLE`` = 0, finishes
+       its period with its own settings, drains, and takes the rest once
+       idle.
+     - run ``hclk_reset``
+   * - 13
+     - The lane budget left out the scan mux at the dac_clk root, about
+       30 ps at 0.63 V, which used up the whole lane margin.
+     - serious
+     - The 20 DDR output muxes take their select from the dac_clk port ahead
+       of the scan mux. Only the launch flops are behind it.
+     - sign-off timing of the lanes, and the lane report
+   * - 14
+     - After an underrun the rest of the late symbol found the newly opened
+       bank and was loaded as the start of the next symbol.
+     - serious
+     - ``sc_sos`` restarts the slot's packer and bank address, and after a
+       bank opens the slot's beats are dropped until a beat with ``sc_sos``.
+     - runs ``input_rules`` and ``staggered``
+   * - 15
+     - A configuration write just after a core reset ended got OKAY but was
+       never sent, because the core had already taken its copy.
+     - serious
+     - The hclk end requests the full copy once it sees the core out of
+       reset, and holds configuration writes until that copy is
+       acknowledged.
+     - run ``core_reset``, with a write in the first cycle after the reset
+   * - 16
+     - The start of a slot's symbol timing was undefined, so the long prefix
+       could fall on the source's seventh symbol.
+     - minor
+     - The first period starts at the first sample tick after the first
+       symbol is transformed, with period count 0 and the long prefix. No
+       underrun is flagged before it.
+     - run ``lte_single``
