@@ -121,9 +121,10 @@ are the negative frequencies. The first beat of a symbol has ``sc_sos`` high.
 Beats of different slots may interleave freely.
 
 Each slot loads one symbol at a time into a bank that is open for it. A bank
-opens at the start of each symbol period of the slot (the playout of the
-symbol before has then read its suffix), and also when an enabled slot has no
-symbol yet. When a bank opens, the slot waits for a beat with ``sc_sos``.
+opens once per symbol period of the slot, when the last sample of the period
+before is taken (one sample, or eight frames, ahead of the period start, once
+the playout of the symbol before has read its suffix), and also when an
+enabled slot has no symbol yet. When a bank opens, the slot waits for a beat with ``sc_sos``.
 That beat and the following N/2 - 1 beats of the slot are loaded, the symbol
 is complete and its transform starts. A beat with ``sc_sos`` while a symbol
 is loading starts that symbol again from bin 0.
@@ -164,8 +165,10 @@ A slot's output is a sequence of symbol periods, each of L + N samples at
 The period count n starts at 0. The first period after a slot is enabled
 starts at the first sample tick after its first symbol has been transformed,
 with n = 0 and so the long prefix. No underrun is flagged before that. From
-then on periods follow back to back. At the start of each period the slot
-plays the next transformed symbol. If none is ready, the symbol that was
+then on periods follow back to back. Each period plays the next transformed
+symbol. The choice is made when the last sample of the period before is
+taken, so a transform that ends within that last sample time counts as late.
+If no symbol is ready, the symbol that was
 being loaded or transformed is discarded, the period is played as an all-zero
 symbol, ``STATUS.UNDERRUN[s]`` is set and n still advances. The discarded
 symbol's bank opens again, so the source sends the next symbol with
