@@ -91,6 +91,13 @@ real multiplier makes the four products of each complex multiply. That is
 source therefore has the first 26,000 cycles of each 2,048-point period, and
 15,000 of each 1,024-point period, to deliver the next symbol of the slot.
 
+The engine takes 45,425 cycles from start to done for 2,048 points and 20,817
+for 1,024 points. It reads the bank again for each pair of lanes rather than
+holding both operand words, so a word pair costs 16 reads and 2 writes in its
+32 cycles. That saves about 1,000 cells a slot of operand buffering, at about
+eight times the read activity of the transforming bank. Its twiddle reads
+never exceed eight in any 64 cycles.
+
 The back end works in frames of four core cycles. In each frame every slot
 hands one 245.76 Msps sample to the rotator, one slot per cycle, and the
 crossbar writes one sample per antenna into the FIFO. Frames offer
