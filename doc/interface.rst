@@ -258,7 +258,10 @@ Registers in the hclk domain are read with no wait state. Configuration
 writes take effect in the core domain by a request and acknowledge between
 the domains, three to four hclk cycles. A configuration write completes at
 once (OKAY) when no earlier request is waiting for its acknowledge, and is
-otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives.
+otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives. A
+``SLOT_CFG`` write always takes one wait state, because its mode check is made
+on the write data. A ``STATUS`` clear reaches the core three to four hclk
+cycles after its OKAY, and the flag reads low two to three cycles later.
 Accesses to core status and to the twiddle table are held with
 ``ahb_hreadyout`` low until the core answers.
 
