@@ -447,7 +447,9 @@ Requests that meet
    * - configuration write and the core's copy of the registers
      - the core copies all configuration registers on each request, at a
        frame boundary for ``NCO_FREQ``, ``GAIN`` and ``ROUTE``, so a frame
-       never uses half of an update
+       never uses half of an update. ``NCO_FREQ`` applies from the next frame
+       that starts; ``GAIN`` and ``ROUTE`` are taken when a frame's first
+       rotator output reaches the crossbar, about seven frames later
    * - ``SLOT_CFG`` write while the slot is enabled or busy
      - ERROR, nothing changes
    * - ``SLOT_CTRL`` write with ``ENABLE`` = 0 while a symbol loads
