@@ -1,0 +1,25 @@
+// Scan clock mux at a clock root
+module felg_clock_mux (
+  input logic clk_func,
+  input logic clk_scan,
+  input logic scan_mode,
+  output logic clk_out
+);
+
+  logic scan_mode_n;
+
+  // Built from kit cells so that synthesis keeps one fixed cell at each root.
+  INVx1_ASAP7_75t_L u_inv (
+    .A(scan_mode),
+    .Y(scan_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_mux (
+    .A1(clk_scan),
+    .A2(scan_mode),
+    .B1(clk_func),
+    .B2(scan_mode_n),
+    .Y(clk_out)
+  );
+
+endmodule

@@ -1,0 +1,14 @@
+// Simulation model of the ASAP7 AND-OR cell with three terms
+module AO222x2_ASAP7_75t_L (
+  input A1,
+  input A2,
+  input B1,
+  input B2,
+  input C1,
+  input C2,
+  output Y
+);
+
+  assign Y = (A1 & A2) | (B1 & B2) | (C1 & C2);
+
+endmodule
