@@ -238,8 +238,10 @@ samples them a quarter bit time after each forwarded-clock edge. Both antennas
 send the same frame in the same bit times, from one FIFO entry.
 
 After dac_rst_n, or after a core reset, the lanes and frame lanes are low
-until the first frame reaches the converter side. The serializer then sends a
-sample every two dac_clk cycles. If the FIFO is empty when a sample is due,
+until four frames are in the FIFO. The serializer then sends a sample every
+two dac_clk cycles. After a dac_clk reset the core side of the FIFO also
+waits until no frame has been written for 15 core cycles, so frames that were
+in flight when the reset came are dropped rather than sent late. If the FIFO is empty when a sample is due,
 an all-zero sample is sent (frame lane as usual) and ``STATUS.UNDERFLOW`` is
 set. The forwarded clocks run whenever the dac_clk domain is out of reset,
 and are low while it is in reset.

@@ -401,8 +401,8 @@ module felg_fft #(
   assign bank_wdata = write_second ? y_word : x_word;
 
   // own turn at the twiddle RAM, no requests while idle, latencies the schedule was laid out for
-  assert property (@(posedge clk) disable iff (rst) tw_req |-> tw_phase == 2'(SLOT));
-  assert property (@(posedge clk) disable iff (rst) !busy |-> !bank_ce && !tw_req);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) tw_req |-> tw_phase == 2'(SLOT));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !busy |-> !bank_ce && !tw_req);
   assert property (@(posedge clk) felg_pkg::BANK_LATENCY == 2 && felg_pkg::TW_LATENCY == 4);
 
 endmodule

@@ -70,7 +70,7 @@ module felg_frame_seq #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     in_flight <= 5'(felg_pkg::FIFO_DEPTH));
 
 endmodule

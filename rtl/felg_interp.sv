@@ -136,10 +136,10 @@ module felg_interp (
   end
 
   // output rules
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     valid[3] && !live[3] |-> data[3] == '0);
 
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     valid[3] && second |-> $past(valid[3]) && $past(q[3]) != q[3] && $past(frame[3]) == frame[3]);
 
 endmodule

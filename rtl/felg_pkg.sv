@@ -2,7 +2,6 @@ package felg_pkg;
 
   // slots and frames
   localparam int MAX_SLOTS = 4;
-  localparam int FRAME_CYCLES = 4;
 
   // twiddle RAM read, request cycle to data
   localparam int TW_LATENCY = 4;

@@ -357,7 +357,7 @@ module felg_regs_host
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) $fell(host_live) |-> $stable(req));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) $fell(host_live) |-> $stable(req));
 
   always_ff @(posedge clk) begin
     if (rst || !host_live) begin

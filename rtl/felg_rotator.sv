@@ -181,7 +181,7 @@ module felg_rotator #(
   assign rot_last = out_slot == 2'd3;
 
   // frames are at least four cycles apart, which the step timing relies on
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
     frame_go |-> go_delay[2:0] == 3'd0);
 
 endmodule

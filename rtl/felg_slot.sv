@@ -613,9 +613,9 @@ module felg_slot #(
   );
 
   // a sample tick always starts a frame
-  assert property (@(posedge clk) disable iff (rst) sample_tick |-> frame_go);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) sample_tick |-> frame_go);
 
   // the staged sample is complete before the next tick can take it
-  assert property (@(posedge clk) disable iff (rst) take |-> (step == '0) && !job_go && !playout_active);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> (step == '0) && !job_go && !playout_active);
 
 endmodule

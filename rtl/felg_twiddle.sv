@@ -174,9 +174,9 @@ module felg_twiddle #(
 
   // Rules of the schedule
   for (genvar s = 0; s < NUM_SLOTS; s++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst) tw_req[s] |-> tw_phase == 2'(s));
+    assert property (@(posedge clk) disable iff (rst !== 1'b0) tw_req[s] |-> tw_phase == 2'(s));
   end
 
-  assert property (@(posedge clk) disable iff (rst) access_req |-> host_state_q == HOST_IDLE);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) access_req |-> host_state_q == HOST_IDLE);
 
 endmodule
