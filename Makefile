@@ -1,0 +1,24 @@
+# Felgueiras-MCM build
+
+SHELL = /bin/bash
+
+DESIGN_TOP = felgueiras
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC = constraints/felgueiras_func.sdc
+SDC_SHIFT = constraints/felgueiras_shift.sdc
+FLOW_DIR = build/flow
+
+include flow/settings.mk
+include flow/flow.mk
+include tools/tools.mk
+
+SIGNOFF_CONFIG = signoff/felgueiras.toml
+
+.PHONY: test early
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+early: $(PLACE_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
+include flow/backend.mk
+include flow/checks.mk

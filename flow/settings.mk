@@ -1,0 +1,45 @@
+# Layout settings of felgueiras, by stage
+
+# Platform
+export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export SLVT_MAX_PERCENT = 25
+
+# Floorplan
+export CORE_UTILIZATION = 54
+export UTILIZATION_MARGIN = 5
+export CORE_ASPECT_RATIO = 1.3
+export CORE_MARGIN = 1.08
+export SLOT_CHANNEL_WIDTH = 30
+export SLOT_COLUMN_GAP = 10
+export TWIDDLE_BAND_MIN_HEIGHT = 50
+export TWIDDLE_EAST_OFFSET = 20
+export REGISTER_FILE_HEIGHT = 40
+export CLOCK_ROOT_HALF_WIDTH = 4
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAP_DISTANCE = 25
+export ROW_MIN_WIDTH = 14
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# Power grid
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_PITCH = 5.4
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_PITCH = 5.4
+export PDN_M8_WIDTH = 1.6
+export PDN_M8_PITCH = 12.5
+export PDN_M9_WIDTH = 1.6
+export PDN_M9_PITCH = 12.5
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_CLOCK_LATENCY = 350
+export SCAN_CORE_CHAINS = 6
+export SCAN_ROW_BAND = 10

@@ -1,0 +1,13 @@
+run,stage,cells,area_um2,utilization_pct,core_wns_ps,core_tns_ps,hold_ps,overflow,drc,note
+synth-1,synthesis,75410,34952.2,,,,,,,first synthesis of the full RTL; the area holds 23046.2 um2 of macros
+place-1,placement,74096,37560,55.0,-88.0,-5184.5,,,,planned clock latency on the clocks moved the subcarrier port delays with it
+place-2,placement,74096,37487,54.9,82.4,0.0,,,,latency on the register clock pins; hclk +1020.1 and dac_clk +425.7
+place-3,placement,74096,,,49.6,0.0,,,,constraints after early-1; hclk +999.5 and dac_clk +402.7
+place-4,placement,74874,37511,54.9,69.6,0.0,,,,RTL of the next landing; hclk +976.6 and dac_clk +431.2
+place-5,placement,74482,37528,54.9,96.5,0.0,,,,register file guide at the north end of the east column; hclk +935.9 and dac_clk +536.8
+cts-fc8a58e621,cts,84965,38087,55.8,6.6,0.0,-18.2,,,core_clk 367.8 ps insertion and 49.8 ps skew at SS; SRAM lead 26.3 ps at SS and 16.0 at FF; 5392 hold cells
+place-6,placement,74482,,,93.1,0.0,,,,core_clk scan mux fixed at the top of the south gap with a soft blockage; hclk +920.3 and dac_clk +511.4
+route-05cc295297,route,86603,38203,55.9,6.8,0.0,-50.2,0,0,11 gcell edges over the reduced capacity  none over the tracks
+eco-3e75bdf430,eco,86895,38225,56.0,6.8,0.0,-38.7,,0,ECO round: setup 6.8 to 6.8 ps  hold -50.2 to -38.7 ps  limit violations 0 to 0  582 nets changed
+final-ecd0e107da,final,86895,38225,56.0,6.8,0.0,-38.7,,0,database and DEF for sign-off
+place-7,placement,74482,37532,,57.0,0.0,,,,placer's route estimate held to M2-M7 (top 1% of routing at 0.93 of target); hclk +1019.1 and dac_clk +566.2
