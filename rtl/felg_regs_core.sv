@@ -264,15 +264,17 @@ module felg_regs_core
   end
 
   // Sticky flags and clears
+  // The first copy after an hclk reset clears them, as the reset does on the hclk side
   logic [NUM_SLOTS-1:0] underrun_q;
+  logic after_host_reset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_drop <= '0;
       clear_bad_slot <= 1'b0;
     end else begin
-      clear_drop <= command_clear_drop_q & {NUM_SLOTS{act}};
-      clear_bad_slot <= command_clear_bad_slot_q & act;
+      clear_drop <= (command_clear_drop_q | {NUM_SLOTS{after_host_reset_q}}) & {NUM_SLOTS{act}};
+      clear_bad_slot <= (command_clear_bad_slot_q | after_host_reset_q) & act;
     end
   end
 
@@ -282,7 +284,7 @@ module felg_regs_core
         underrun_q[s] <= 1'b0;
       end else if (underrun_event[s]) begin
         underrun_q[s] <= 1'b1;
-      end else if (act && command_clear_underrun_q[s]) begin
+      end else if (act && (command_clear_underrun_q[s] || after_host_reset_q)) begin
         underrun_q[s] <= 1'b0;
       end
     end
@@ -320,7 +322,6 @@ module felg_regs_core
   assign frame_free = ~frame_go & ~|frame_go_q;
 
   // After an hclk reset
-  logic after_host_reset_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -400,14 +400,33 @@ module felg_regs_host
     end
   end
 
+  // Sticky view after an hclk reset
+  // The core clears its sticky flags with the first copy after an hclk reset. We
+  // show them as clear until that copy is answered and the cleared levels have
+  // had three cycles to cross back, so a read never sees flags from before the reset.
+  logic sticky_masked_q;
+  logic [1:0] sticky_settle_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sticky_masked_q <= 1'b1;
+      sticky_settle_q <= '0;
+    end else if (sticky_masked_q && link_ok && !copy_needed_q && !outstanding) begin
+      sticky_settle_q <= sticky_settle_q + 2'd1;
+      if (sticky_settle_q == 2'd3) begin
+        sticky_masked_q <= 1'b0;
+      end
+    end
+  end
+
   // Read data
   logic [31:0] status_value;
 
   always_comb begin
     status_value = '0;
-    status_value[NUM_SLOTS-1:0] = drop_s;
-    status_value[4] = bad_slot_s;
-    status_value[8 +: NUM_SLOTS] = underrun_s;
+    status_value[NUM_SLOTS-1:0] = drop_s & {NUM_SLOTS{~sticky_masked_q}};
+    status_value[4] = bad_slot_s & ~sticky_masked_q;
+    status_value[8 +: NUM_SLOTS] = underrun_s & {NUM_SLOTS{~sticky_masked_q}};
     status_value[16] = underflow_s;
     status_value[17] = core_resetting_s;
     status_value[18] = dac_reset_s;
