@@ -47,7 +47,6 @@ SCENARIOS = {
         slot_run(0, LTE, 8, -60, 1, [0, 1]),
         slot_run(1, LTE, 8, 40, 2, [0, 1], gain=0x2400_2400),
         slot_run(2, NR, 8, -20, 3, [0, 1, 2, 3], gain=0x2000_2A00),
-        slot_run(3, NR, 8, 75, 1, [0, 1, 2, 3]),
     ],
     "lte_single": [
         slot_run(0, LTE, 8, 0, 3, [0, 1, 2], disable=True, debug=True),
@@ -68,7 +67,7 @@ SCENARIOS = {
         slot_run(0, LTE, 4, 20, 1, [0], disable=True, name="0b"),
     ],
     "disable": [
-        slot_run(3, NR, 8, -35, 2, [0, 1], disable=True),
+        slot_run(2, NR, 8, -35, 2, [0, 1], disable=True),
     ],
     "ahb_b2b": [
         slot_run(0, NR, 8, Fraction("33.33"), 3, [0, 1], gain=0x2AF0_1F40),
@@ -81,7 +80,6 @@ SCENARIOS = {
         slot_run(0, NR, 8, -75, 1, [0]),
         slot_run(1, NR, 8, -25, 2, [0]),
         slot_run(2, NR, 8, 25, 1, [0]),
-        slot_run(3, NR, 8, 75, 2, [0]),
     ],
 }
 

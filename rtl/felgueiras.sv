@@ -1,6 +1,6 @@
 // Felgueiras-MCM top level: clocks, slots, back end, converter interface and registers
 module felgueiras #(
-  parameter int NUM_SLOTS = 4
+  parameter int NUM_SLOTS = 3
 ) (
   // subcarrier input
   input logic [63:0] sc_data,
