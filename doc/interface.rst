@@ -408,7 +408,7 @@ Fields
    * - ``SLOT_STATUS``
      - 17
      - ``PLAYING``
-     - periods are running
+     - periods are running; low from the first sample of the drain
    * - ``SLOT_STATUS``
      - 19:18, 21:20
      - ``BANK_A``, ``BANK_B``
@@ -491,7 +491,9 @@ reset.
    * - ``hresetn``
      - returns the hclk registers to their reset values and clears the
        sticky flags; the AHB port gives OKAY with no wait state while in
-       reset and takes no transfer. After it the hclk side requests a full
+       reset, and in the two hclk cycles after hresetn rises that its
+       synchronizer takes, and acts on no transfer then. ``STATUS`` shows the
+       sticky flags clear until the full copy below has been taken. After it the hclk side requests a full
        copy. A slot that is running takes only ``ENABLE`` = 0 from that copy,
        finishes its period with the mode, window, scaling, gains, routing and
        frequency that it had, drains, and only then takes the rest of the
@@ -500,7 +502,9 @@ reset.
      - drives the lanes, frame lanes and forwarded clocks low and empties the
        FIFO. The core side of the FIFO stays in reset too, so the frames stop
        and the slots pause where they are; they go on when both sides are out
-       of reset.
+       of reset. The frames that were in the FIFO or in flight are lost, so the
+       first sample sent afterwards is the frame that ``FRAME_COUNT`` names
+       when the frames start again.
 
 A reset of one domain is seen by the others through two flops of their own,
 so the effects above follow the reset edge by two to three cycles of each
