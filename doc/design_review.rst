@@ -97,8 +97,10 @@ First review
      - A 42 um twiddle RAM in a 43 um band covers the die centre and blocks
        the south gap that core_clk climbs.
      - minor
-     - The RAM goes 20 um east of the centre, or to the east column if the
-       band is under 50 um. The clock root stays at the centre.
+     - The RAM goes 20 um east of the centre, or out of the band if it is
+       under 50 um. With three slots the band is 33 um, so the RAM sits in the
+       free south-east quadrant, 24 um east of the centre. The clock root stays
+       at the centre.
      - floorplan run and its picture
 
 Second review

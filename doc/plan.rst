@@ -1,8 +1,8 @@
 Felgueiras-MCM plan
 ===================
 
-Felgueiras-MCM turns up to four OFDM carriers into two composite antenna
-streams. Each slot takes frequency-domain subcarriers, runs a 2,048- or
+Felgueiras-MCM turns up to three OFDM carriers into two composite antenna
+streams (four when it is built with ``NUM_SLOTS`` = 4). Each slot takes frequency-domain subcarriers, runs a 2,048- or
 1,024-point IFFT in a pair of ping-pong SRAM banks, adds the cyclic prefix
 with windowed overlap-and-add (WOLA), and interpolates by eight to
 245.76 Msps. A shared rotator moves each carrier to its place in the 200 MHz
@@ -73,7 +73,7 @@ Wrappers hold every part that synthesis must not restructure:
 ICG, test enable on ``scan_en``), ``felg_sync`` (two-flop synchronizer),
 ``felg_reset_sync`` (two flops on a reset input), ``felg_ddr_out`` (the
 output multiplexer selected by dac_clk), ``felg_bank`` and
-``felg_twiddle_ram`` (the SRAMs). ``NUM_SLOTS`` (3 or 4, default 4) sets the
+``felg_twiddle_ram`` (the SRAMs). ``NUM_SLOTS`` (3 or 4, default 3) sets the
 number of slots; shared constants are in ``felg_pkg``.
 
 Rates
@@ -383,3 +383,130 @@ There are two modes, ``func`` and ``shift``. In shift, ``scan_mode`` and
 ``scan_en`` are 1 and scan_clk drives every flop. The chains never mix clock
 domains (six core_clk chains, one hclk, one dac_clk), falling-edge flops lead
 their chain, and no chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. Subcarriers enter at the middle of the
+west edge and run along a middle band to the slot tiles. Each slot engine
+sits in the channel between its two banks. Its samples leave from the
+channel mouth towards the south-east, through the interpolators, the rotator
+and the crossbar, to the FIFO and the DDR launch cells in the east column at
+the converter pins. The scripts find the banks, the twiddle RAM and the
+guided units by query and count the tiles from the netlist, so the same
+floorplan serves three or four slots. The figures below are for the default
+of three slots.
+
+Sizes
+~~~~~
+
+The outline is sized from the synthesized area until RTL freeze. Cell area
+is counted with the scan twins that replace the flops after the floorplan,
+and utilization is cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - cell area
+     - synthesized cells (9,448 um²) with their scan twins
+     - 11,021 um²
+   * - macro area
+     - 6 banks of 33.25 x 84 um and the 16.72 x 42 um twiddle RAM
+     - 17,460 um²
+   * - core area
+     - (11,021 + 17,460) / 0.54
+     - 52,735 um²
+   * - core
+     - 1.3 to 1, snapped to sites and rows
+     - 262.17 x 201.15 um
+   * - die
+     - core with a 1.08 um margin on each side
+     - 264.33 x 203.31 um
+   * - slot tile
+     - 2 x 33.25 + 30 um channel
+     - 96.5 x 84 um
+   * - west strip, east column
+     - (262.17 - 2 x 96.5 - 10 um gap) / 2
+     - 29.6 um each
+   * - middle band
+     - 201.15 - 2 x 84
+     - 33.1 um
+   * - south-east quadrant
+     - the place of a fourth tile
+     - 96.5 x 84 um
+
+After placement the cells take 11,583 um² and utilization is 55.1%.
+
+Slot tiles
+~~~~~~~~~~
+
+Each tile holds banks A and B of one slot. The fakeram pins are all on the
+west edge, so bank A is mirrored (MY) and bank B is not (R0), which turns
+both pin edges to the 30 um channel between them. The slot engine (about
+1,800 um² of cells) sits in that channel and spills into the band at the
+channel mouth, since the channel rows (28 um wide after the 1 um macro halo)
+hold 2,350 um² and placement aims to fill rows to 62%. Slots 0 and 1 lie
+against the north edge, slot 0 west and slot 1 east of the centre line.
+Slot 2 lies against the south edge in the west column. The two columns are
+10 um apart.
+
+Middle band
+~~~~~~~~~~~
+
+The band carries the subcarrier bus from the west pins (87.1 to 116.2 um on
+the west edge) to the input packers, and each slot's 256-bit load word from
+there to its channel mouth. At 33 um it is too low for the 42 um twiddle
+RAM, which needs 50 um to leave routing past it.
+
+The core_clk root sits on the lower edge of the band at the centre, at
+(132.2, 86.1) um, with an 8 um soft blockage around it. core_clk enters at
+the middle of the south edge and climbs the column gap to the root. The gap
+has no rows from the south edge to the top of the tiles, so nothing is
+placed in the clock's way. Between two tiles the pieces of row would be too
+short for taps anyway, and where the south-east tile is missing the script
+cuts them. The scan ports sit beside core_clk in the gap.
+
+South-east quadrant
+~~~~~~~~~~~~~~~~~~~
+
+With three slots the south-east tile is missing, and we give its place to
+the back end and the twiddle RAM.
+
+The twiddle RAM feeds all three channels, so it stays near the centre. Its
+west edge is 24 um east of the centre line and its top edge lies on the
+band, with the pins (west edge) towards the clock root. That leaves an 18 um
+strip between the column gap and the RAM halo for the twiddle store's cells,
+wider than the 14 um below which a row piece gets no tap. The read paths to
+the channel mouths are 60 to 170 um long. In the east column at mid-height
+the RAM would take the rows at the converter pins, which the FIFO and the
+launch cells need.
+
+The back end between the channel mouths and the FIFO passes through the
+quadrant. We leave it unguided, and the placer puts the later interpolator
+stages and the CORDIC there and the crossbar beside the FIFO in the east
+column, so samples cross the quadrant once, towards the converter pins. The
+three interpolators (about 690 um² each) and the rotator (990 um²) would
+fill about 40% of the quadrant's rows. A placement fence around the back
+end was tried and dropped, because it raised the placer's route estimate in
+the busiest 1% of the die from 0.96 to between 2.1 and 4.3 times its target.
+
+East column
+~~~~~~~~~~~
+
+The converter pins are centred on the east edge at 0.96 um pitch, with
+dac_clk in the middle and each antenna's lanes either side of its forwarded
+clock. The FIFO, the dac_clk domain and the launch flop pairs with their
+output muxes sit right behind them. The AHB pins, hclk and hresetn enter the
+north edge over the east column, and the hclk side of the register file is
+held to the 40 um below them.
+
+Four slots
+~~~~~~~~~~
+
+With ``NUM_SLOTS`` = 4, slot 3 takes the south-east quadrant. The outline
+then comes to 300.5 x 231.1 um with a 61 um band, and the twiddle RAM moves
+into the band, 24 um east of the centre at mid-height. A four-slot die with a
+band under 50 um would put it in the east column at mid-height.

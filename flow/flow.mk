@@ -71,9 +71,12 @@ CHECK_DEF ?= $(PLACE_DIR)/$(DESIGN_TOP).def
 check-floorplan: $(if $(filter $(PLACE_DIR)/%,$(CHECK_DEF)),$(PLACE_DB))
 	SDC_FUNC=$(SDC_FUNC) CHECK_DEF=$(CHECK_DEF) $(PNR) scripts/check_floorplan.tcl 2>&1 | grep -v "^\[INFO\|^read \|^generated-by\|STA-9737\|STA-9740\|STA-3438"; exit $${PIPESTATUS[0]}
 
-# Picture of the placed layout
+# Picture of the placed layout for the README
+PICTURE_PNG ?= doc/images/placed.png
+
 .PHONY: picture
 picture: $(PLACE_DB)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$(PLACE_DIR)/$(DESIGN_TOP).png \
-		openroad -no_init -no_splash -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
-	@echo $(PLACE_DIR)/$(DESIGN_TOP).png
+	@mkdir -p $(dir $(PICTURE_PNG))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/$(DESIGN_TOP).def PICTURE_PNG=$(PICTURE_PNG) PICTURE_WIDTH=800 \
+		openroad -no_init -no_splash -exit scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -5 $(PLACE_DIR)/picture.log; exit 1; }
+	@test -s $(PICTURE_PNG) && ls -l $(PICTURE_PNG)

@@ -11,3 +11,9 @@ route-05cc295297,route,86603,38203,55.9,6.8,0.0,-50.2,0,0,11 gcell edges over th
 eco-3e75bdf430,eco,86895,38225,56.0,6.8,0.0,-38.7,,0,ECO round: setup 6.8 to 6.8 ps  hold -50.2 to -38.7 ps  limit violations 0 to 0  582 nets changed
 final-ecd0e107da,final,86895,38225,56.0,6.8,0.0,-38.7,,0,database and DEF for sign-off
 place-7,placement,74482,37532,,57.0,0.0,,,,placer's route estimate held to M2-M7 (top 1% of routing at 0.93 of target); hclk +1019.1 and dac_clk +566.2
+synth-2,synthesis,59508,26907.8,,,,,,,three slots by default; the area holds 17460.2 um2 of macros
+place-8a,placement,63126,,,90.4,0.0,,,,three slots; fence of the rotator and crossbar registers over the south-east quadrant; hclk +931.4 and dac_clk +550.0
+place-8b,placement,,,,105.8,0.0,,,,fence of the back end and the logic in front of its registers; route estimate top 1% at 4.33 of the target
+place-8c,placement,63580,29084,55.2,-71.3,-214.9,,,,fence of the back-end registers alone; route estimate top 1% at 2.07 of the target
+place-8d,placement,63372,29005,55.0,61.7,0.0,,,,fence of the rotator and crossbar and frame sequencer east of the twiddle RAM; route estimate top 1% at 2.54 of the target
+place-8,placement,63417,29043,55.1,104.8,0.0,,,,three slots without a back-end fence; 63417 placed cells against 78648 with four slots (place-5); route estimate top 1% at 0.96 of the target; hclk +848.7 and dac_clk +524.7

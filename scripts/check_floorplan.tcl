@@ -91,16 +91,16 @@ puts [format "     SLVT %d of %d cells, %.1f%%" $slvt $cells $share]
 verdict thresholds $faults
 
 # Macros
-# Banks of a slot face each other across the channel, A mirrored; slots 0 and
-# 1 against the north edge, 2 and 3 against the south edge, two columns
-# either side of the centre line.
+# Banks of a slot face each other across the channel, A mirrored. Slots 0
+# and 1 lie against the north edge, 2 and 3 against the south edge, even
+# slots west of the centre line and odd slots east of it.
 set faults {}
 set banks {}
 set twiddle ""
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master eq "fakeram7_256x256"} {
-        if {![regexp {\[(\d)\\?\].*u_bank_([ab])} [$inst getName] -> slot letter]} {
+        if {![regexp {gen_slot\\?\[(\d)\\?\]\.u_slot\.u_bank_([ab])\.} [$inst getName] -> slot letter]} {
             lappend faults "no slot in [$inst getName]"
             continue
         }
@@ -109,11 +109,14 @@ foreach inst [$block getInsts] {
         set twiddle $inst
     }
 }
-if {[dict size $banks] != 4} {
-    lappend faults "[dict size $banks] slots of banks, planned 4"
+set slot_count [dict size $banks]
+if {$slot_count < 3 || $slot_count > 4} {
+    lappend faults "banks of $slot_count slots, planned 3 or 4"
 }
-set tile_right 0.0
-set bank_height [microns [[[ord::get_db] findMaster fakeram7_256x256] getHeight]]
+lassign [lmap side {getWidth getHeight} {microns [[[ord::get_db] findMaster fakeram7_256x256] $side]}] bank_width bank_height
+set tile_width [expr {2 * $bank_width + $::env(SLOT_CHANNEL_WIDTH)}]
+set gap_half [expr {$::env(SLOT_COLUMN_GAP) / 2.0}]
+set east_column [expr {$center_x + $gap_half + $tile_width}]
 dict for {slot pair} $banks {
     if {![dict exists $pair a] || ![dict exists $pair b]} {
         lappend faults "slot $slot lacks a bank"
@@ -139,25 +142,33 @@ dict for {slot pair} $banks {
         lappend faults [format "slot %d is %.2f um above the south edge" $slot [expr {$a_ly - $core_ly}]]
     }
     set gap_edge [expr {$slot % 2 ? $a_lx - $center_x : $center_x - $b_ux}]
-    if {abs($gap_edge - $::env(SLOT_COLUMN_GAP) / 2.0) > $tolerance} {
+    if {abs($gap_edge - $gap_half) > $tolerance} {
         lappend faults [format "slot %d lies %.2f um from the centre line" $slot $gap_edge]
     }
-    set tile_right [expr {max($tile_right, $b_ux)}]
 }
+
+# The twiddle RAM lies near the centre, pins west: mid-height in a band of
+# TWIDDLE_BAND_MIN_HEIGHT or more, else top edge on the band in a free
+# south-east quadrant, else mid-height in the east column.
+set band [expr {$core_uy - $core_ly - 2 * $bank_height}]
 if {$twiddle eq ""} {
     lappend faults "no twiddle RAM"
 } else {
     lassign [box_um [$twiddle getBBox]] t_lx t_ly t_ux t_uy
-    set band [expr {$core_uy - $core_ly - 2 * $bank_height}]
-    if {$band >= $::env(TWIDDLE_BAND_MIN_HEIGHT)} {
-        set planned_x [expr {$center_x + $::env(TWIDDLE_EAST_OFFSET)}]
-    } else {
-        set planned_x $tile_right
+    set planned_x [expr {$center_x + $::env(TWIDDLE_EAST_OFFSET)}]
+    set planned_top [expr {$center_y + ($t_uy - $t_ly) / 2.0}]
+    if {$band < $::env(TWIDDLE_BAND_MIN_HEIGHT)} {
+        if {$slot_count == 3} {
+            set planned_top [expr {$core_ly + $bank_height}]
+        } else {
+            set planned_x $east_column
+        }
     }
-    if {abs($t_lx - $planned_x) > $tolerance || abs(($t_ly + $t_uy) / 2.0 - $center_y) > $tolerance || [$twiddle getOrient] ne "R0"} {
-        lappend faults [format "twiddle RAM at %.2f %.2f %s, planned x %.2f at mid-height, R0" $t_lx $t_ly [$twiddle getOrient] $planned_x]
+    if {abs($t_lx - $planned_x) > $tolerance || abs($t_uy - $planned_top) > $tolerance || [$twiddle getOrient] ne "R0"} {
+        lappend faults [format "twiddle RAM at %.2f %.2f %s, planned x %.2f with its top at %.2f, R0" $t_lx $t_ly [$twiddle getOrient] $planned_x $planned_top]
     }
 }
+puts [format "     %d slots, band %.1f um" $slot_count $band]
 verdict macros $faults
 
 # Keep-outs
@@ -173,7 +184,6 @@ foreach inst [$block getInsts] {
         lappend keepouts [list [$inst getName] [expr {$lx - $halo_x}] [expr {$ly - $halo_y}] [expr {$ux + $halo_x}] [expr {$uy + $halo_y}]]
     }
 }
-set gap_half [expr {$::env(SLOT_COLUMN_GAP) / 2.0}]
 lappend keepouts [list "north column gap" [expr {$center_x - $gap_half}] [expr {$core_uy - $bank_height}] [expr {$center_x + $gap_half}] $core_uy]
 lappend keepouts [list "south column gap" [expr {$center_x - $gap_half}] $core_ly [expr {$center_x + $gap_half}] [expr {$core_ly + $bank_height}]]
 foreach inst [$block getInsts] {
@@ -223,7 +233,7 @@ foreach inst [$block getInsts] {
     }
     incr members
     lassign [box_um [$inst getBBox]] lx ly ux uy
-    if {$lx < $tile_right || $ly < $register_low} {
+    if {$lx < $east_column || $ly < $register_low} {
         lappend faults [format "%s at %.1f %.1f" [$inst getName] $lx $ly]
     }
 }
@@ -239,7 +249,6 @@ proc pin_place {name} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-set east_column [expr {$tile_right}]
 set band_low [expr {$core_ly + $bank_height}]
 set band_high [expr {$core_uy - $bank_height}]
 foreach bterm [$block getBTerms] {
