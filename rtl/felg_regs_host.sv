@@ -210,7 +210,24 @@ module felg_regs_host
   assign issue = issue_commit | issue_core | issue_copy;
   assign busy_after = outstanding | issue;
 
-  assign check_error = host_cfg[data_slot].enable | busy_s[data_slot] | (&ahb_hwdata[1:0]);
+  // Slot of the data phase
+  // Selected by a loop over the built slots, because a slot field of 3 must not
+  // index past the array when three slots are built.
+  slot_cfg_t data_cfg;
+  logic data_busy;
+
+  always_comb begin
+    data_cfg = '0;
+    data_busy = 1'b0;
+    for (int s = 0; s < NUM_SLOTS; s++) begin
+      if (data_slot == 2'(s)) begin
+        data_cfg = host_cfg[s];
+        data_busy = busy_s[s];
+      end
+    end
+  end
+
+  assign check_error = data_cfg.enable | data_busy | (&ahb_hwdata[1:0]);
 
   always_comb begin
     bus_state_next = bus_state_q;
@@ -443,16 +460,16 @@ module felg_regs_host
     end else if (data_slot_built) begin
       case (data_offset)
         3'd0: begin
-          ahb_hrdata[0] = host_cfg[data_slot].enable;
-          ahb_hrdata[5:4] = host_cfg[data_slot].route;
+          ahb_hrdata[0] = data_cfg.enable;
+          ahb_hrdata[5:4] = data_cfg.route;
         end
         3'd1: begin
-          ahb_hrdata[1:0] = host_cfg[data_slot].mode;
-          ahb_hrdata[3:2] = host_cfg[data_slot].window;
-          ahb_hrdata[26:16] = host_cfg[data_slot].scale;
+          ahb_hrdata[1:0] = data_cfg.mode;
+          ahb_hrdata[3:2] = data_cfg.window;
+          ahb_hrdata[26:16] = data_cfg.scale;
         end
-        3'd2: ahb_hrdata = host_cfg[data_slot].freq;
-        3'd3: ahb_hrdata = {host_cfg[data_slot].gain1, host_cfg[data_slot].gain0};
+        3'd2: ahb_hrdata = data_cfg.freq;
+        3'd3: ahb_hrdata = {data_cfg.gain1, data_cfg.gain0};
         default: ahb_hrdata = '0;
       endcase
     end
