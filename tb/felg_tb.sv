@@ -41,6 +41,11 @@ module felg_tb;
   localparam int DISABLE_WHILE_LOADING = 2;
   localparam int DISABLE_NO_WAIT = 3;
 
+  // The design is built with three slots. The register map still has a block
+  // for slot 3, which must read zero and refuse writes.
+  localparam int NUM_SLOTS = 3;
+  localparam int UNBUILT = 3;
+
   localparam int SOURCE_DEPTH = 8192;
   localparam int CHECK_FRAMES = 1 << 16;
   localparam int LANE_DEPTH = 1 << 17;
@@ -51,6 +56,7 @@ module felg_tb;
   // number of picoseconds apart and never meet a core_clk edge, from which
   // they start an odd number away. The lane receiver relies on that.
   localparam real HCLK_PERIOD = 4.0;
+  real hclk_period = HCLK_PERIOD;
   localparam real DAC_PERIOD = 2.036;
   real core_period = 1.0;
   real dac_period = DAC_PERIOD;
@@ -77,7 +83,7 @@ module felg_tb;
 
   initial begin
     #1.13;
-    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+    forever #(hclk_period / 2.0) hclk = ~hclk;
   end
 
   initial begin
@@ -195,10 +201,9 @@ module felg_tb;
   string folder;
   int errors = 0;
   bit aborted = 0;
-  int num_slots = 4;
 
   // loop bounds held in variables, so that Verilator keeps these loops rolled
-  int slot_count = 4;
+  int map_slots = 4;
   int group_size = 16;
   int era = 0;
   bit core_quiet = 0;
@@ -217,12 +222,11 @@ module felg_tb;
   bit started [4];
   bit early_beats [4];
 
-  // converter epochs: reset era, frame of the first sample, sample cap, alignment search
+  // converter epochs: reset era, frame of the first sample, sample cap
   int planned_epochs = 0;
   int epoch_era [16];
   longint epoch_base [16];
   int epoch_cap [16];
-  bit epoch_search [16];
 
   // messages
   task automatic fail(string message);
@@ -909,12 +913,10 @@ module felg_tb;
     epoch_era[0] = 0;
     epoch_base[0] = 0;
     epoch_cap[0] = -1;
-    epoch_search[0] = 0;
 
     read_reg(MAIN, ID, value);
-    if (value[31:8] != 24'h4647_00 || (value[7:0] != 3 && value[7:0] != 4))
-      fatal($sformatf("ID reads 0x%08h", value));
-    num_slots = int'(value[7:0]);
+    if (value != 32'h4647_0000 + NUM_SLOTS)
+      fatal($sformatf("ID reads 0x%08h, the bench expects %0d slots", value, NUM_SLOTS));
   endtask
 
   task automatic check_defaults();
@@ -922,9 +924,9 @@ module felg_tb;
     read_reg(MAIN, STATUS, value);
     if (value != 0)
       fail($sformatf("STATUS 0x%08h after power-up", value));
-    for (int slot = 0; slot < slot_count; slot++) begin
+    for (int slot = 0; slot < map_slots; slot++) begin
       bit built;
-      built = slot < num_slots;
+      built = slot < NUM_SLOTS;
       expect_reg(MAIN, slot_reg(slot, SLOT_CTRL), 0, "SLOT_CTRL default");
       expect_reg(MAIN, slot_reg(slot, SLOT_CFG), built ? SLOT_CFG_RESET : 0, "SLOT_CFG default");
       expect_reg(MAIN, slot_reg(slot, NCO_FREQ), 0, "NCO_FREQ default");
@@ -1007,12 +1009,11 @@ module felg_tb;
   endtask
 
   // resets
-  task automatic plan_epoch(longint base, bit search);
+  task automatic plan_epoch(longint base);
     if (planned_epochs < 16) begin
       epoch_era[planned_epochs] = era;
       epoch_base[planned_epochs] = base;
       epoch_cap[planned_epochs] = -1;
-      epoch_search[planned_epochs] = search;
     end
     planned_epochs++;
   endtask
@@ -1082,15 +1083,15 @@ module felg_tb;
     repeat (cycles) @(posedge core_clk);
     #0.4 core_rst_n = 1'b1;
     era++;
-    plan_epoch(0, 0);
+    plan_epoch(0);
     wait_status(MAIN, 1 << CORE_RESET_BIT, 0, 2000, "leaving core reset");
     core_quiet = 0;
     wait (lanes.epochs == planned_epochs);
     lanes.allow_stop = 0;
   endtask
 
-  // After dac_rst_n the first frame at the lanes is looked for near the frame
-  // count that stood while the frames were stopped.
+  // After dac_rst_n the first sample at the lanes must be the frame that
+  // FRAME_COUNT names while the frames are stopped.
   task automatic dac_reset_start(int cycles, output longint frozen);
     longint again;
     lanes.allow_stop = 1;
@@ -1103,7 +1104,7 @@ module felg_tb;
     read_frame(MAIN, again);
     if (again != frozen)
       fail($sformatf("frames go on during dac_rst_n: %0d then %0d", frozen, again));
-    plan_epoch(frozen, 1);
+    plan_epoch(frozen);
   endtask
 
   task automatic dac_reset_end();
@@ -1168,15 +1169,15 @@ module felg_tb;
 
   task automatic run_workload();
     longint latest;
-    for (int set = 0; set < 4; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       call(slot_caller(set), OP_CONFIGURE, set);
-    for (int set = 0; set < 4; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       call(slot_caller(set), OP_ENABLE, set);
-    play_all('b1111, 1);
+    play_all('b0111, 1);
 
-    wait (started[0] && started[1] && started[2] && started[3]);
+    wait (started[0] && started[1] && started[2]);
     latest = 0;
-    for (int set = 0; set < 4; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       if (set_start[set] > latest)
         latest = set_start[set];
     wait_frame(MAIN, latest + 2000);
@@ -1203,17 +1204,7 @@ module felg_tb;
     if (drops_of(value) != 0)
       fail($sformatf("slot 0: DROPS %0d after clearing", drops_of(value)));
 
-    // slot number not built
-    if (num_slots == 3) begin
-      source.send(SPARE, 3, -1, 3, 1, 0);
-      source.finish(SPARE);
-      wait_status(MAIN, 32'h1f, 1 << BAD_SLOT_BIT, 500, "BAD_SLOT");
-      write_reg(MAIN, STATUS, 1 << BAD_SLOT_BIT);
-      wait_status(MAIN, 32'h1f, 0, 500, "BAD_SLOT cleared");
-    end else begin
-      note("four slots are built, so no sc_slot value is out of range");
-    end
-
+    disable_before_start(1);
     setup(1);
     wait_slot(MAIN, 1, UNTIL_BANK_OPEN, 5000, ok);
 
@@ -1227,7 +1218,12 @@ module felg_tb;
     read_slot_status(MAIN, 1, value);
     if (drops_of(value) != 4 || !bank_in(value, BANK_OPEN))
       fail($sformatf("slot 1: SLOT_STATUS 0x%08h while loading, 4 drops expected", value));
+
+    // Beats for slot 3 go in between those of the symbol. Taken by any slot,
+    // they would spoil the symbol or show as another slot's drop.
+    source.send(SPARE, UNBUILT, -1, 300, 1, 0);
     send_symbol(1, int'(plan(1, 0)), 0);
+    source.finish(SPARE);
 
     // beats past N/2 find no bank open
     source.send(1, 1, -1, 3, 1, 0);
@@ -1236,7 +1232,28 @@ module felg_tb;
     read_slot_status(MAIN, 1, value);
     if (drops_of(value) != 7 || bank_in(value, BANK_OPEN) || !bank_in(value, BANK_XFORM))
       fail($sformatf("slot 1: SLOT_STATUS 0x%08h after a full symbol, 7 drops expected", value));
-    wait_status(MAIN, 32'h1f, 32'h02, 500, "DROP[1]");
+    // slots 0 and 2 count nothing
+    for (int slot = 0; slot < NUM_SLOTS; slot += 2) begin
+      read_slot_status(MAIN, slot, value);
+      if (drops_of(value) != 0)
+        fail($sformatf("slot %0d: DROPS %0d after beats for slot 3", slot, drops_of(value)));
+    end
+    expect_reg(MAIN, slot_reg(UNBUILT, SLOT_STATUS), 0, "SLOT_STATUS of slot 3 after its beats");
+    wait_status(MAIN, 32'h1f, 32'h12, 500, "DROP[1] and BAD_SLOT");
+
+    // each W1C bit clears its own flag only
+    write_reg(MAIN, STATUS, 32'h0000_0f0d);
+    #100;
+    read_reg(MAIN, STATUS, value);
+    if ((value & 32'h1f) != 32'h12)
+      fail($sformatf("STATUS 0x%08h after a clear of the other flags", value));
+    write_reg(MAIN, STATUS, 32'h2);
+    wait_status(MAIN, 32'h1f, 1 << BAD_SLOT_BIT, 500, "BAD_SLOT after clearing DROP[1]");
+    read_slot_status(MAIN, 1, value);
+    if (drops_of(value) != 0)
+      fail($sformatf("slot 1: DROPS %0d after clearing STATUS.DROP[1]", drops_of(value)));
+    write_reg(MAIN, STATUS, 1 << BAD_SLOT_BIT);
+    wait_status(MAIN, 32'h1f, 0, 500, "BAD_SLOT cleared");
 
     call(slot_caller(1), OP_PLAY, 1, periods_of(1), planned_ending(1), 1);
     finish_lives();
@@ -1271,9 +1288,13 @@ module felg_tb;
     // refused while the slot drains, and an enable that waits for idle
     write_reg(MAIN, slot_reg(0, SLOT_CFG), cfg(4, 0), ERROR);
     drain_start = boundary(0, periods_of(0));
+    wait_frame(MAIN, drain_start - 64);
+    read_slot_status(MAIN, 0, value);
+    if (!value[16] || !value[17])
+      fail($sformatf("slot 0: SLOT_STATUS 0x%08h before the drain", value));
     wait_frame(MAIN, drain_start + 16);
     read_slot_status(MAIN, 0, value);
-    if (!value[16])
+    if (!value[16] || value[17])
       fail($sformatf("slot 0: SLOT_STATUS 0x%08h at the start of the drain", value));
     write_reg(MAIN, slot_reg(0, SLOT_CTRL), cfg(0, 3));
     wait_frame(MAIN, drain_start + drain_frames(0) + 400);
@@ -1292,22 +1313,37 @@ module felg_tb;
     finish_lives();
   endtask
 
-  // slot 3 disabled in mid-symbol, core reset while it is gated, then a second life
-  task automatic run_disable();
+  // Enabled and disabled again before period 0, a slot goes idle at once.
+  task automatic disable_before_start(int slot);
     logic [31:0] value;
-    if (cfg(3, 7) == 0)
+    bit ok;
+    write_reg(MAIN, slot_reg(slot, SLOT_CTRL), 32'h1);
+    wait_slot(MAIN, slot, UNTIL_BANK_OPEN, 5000, ok);
+    write_reg(MAIN, slot_reg(slot, SLOT_CTRL), 32'h0);
+    wait_slot(MAIN, slot, UNTIL_IDLE, 1000, ok);
+    read_slot_status(MAIN, slot, value);
+    if (value[23:0] != 0)
+      fail($sformatf("slot %0d: SLOT_STATUS 0x%08h after a disable before period 0", slot, value));
+  endtask
+
+  // slot 2 disabled before period 0 and in mid-symbol, core reset while it is gated,
+  // then a second life
+  task automatic run_disable();
+    if (cfg(2, 7) == 0)
       fatal("disable: the plan must end with a drain");
-    setup(3);
-    go[3] = 1;
-    play_now(3, periods_of(3), DISABLE_WHILE_LOADING);
+    disable_before_start(2);
+    setup(2);
+    go[2] = 1;
+    play_now(2, periods_of(2), DISABLE_WHILE_LOADING);
     finish_lives();
 
-    core_reset_quietly(50);
-    expect_reg(MAIN, slot_reg(3, SLOT_STATUS), 0, "SLOT_STATUS after core reset");
-    expect_reg(MAIN, slot_reg(3, SLOT_CTRL), cfg(3, 3) & ~32'h1, "SLOT_CTRL through core reset");
+    // the shortest core reset that the interface allows
+    core_reset_quietly(4);
+    expect_reg(MAIN, slot_reg(2, SLOT_STATUS), 0, "SLOT_STATUS after core reset");
+    expect_reg(MAIN, slot_reg(2, SLOT_CTRL), cfg(2, 3) & ~32'h1, "SLOT_CTRL through core reset");
 
-    call(slot_caller(3), OP_ENABLE, 3);
-    play_now(3, 1, DISABLE);
+    call(slot_caller(2), OP_ENABLE, 2);
+    play_now(2, 1, DISABLE);
     finish_lives();
   endtask
 
@@ -1339,13 +1375,21 @@ module felg_tb;
     write_reg(MAIN, slot_reg(0, SLOT_STATUS), 32'hffff_ffff, ERROR);
     write_reg(MAIN, slot_reg(0, START_FRAME), 32'hffff_ffff, ERROR);
     write_reg(MAIN, slot_reg(0, SLOT_CFG), 32'h07ff_000b, ERROR);
-    expect_reg(MAIN, ID, 32'h4647_0000 + 32'(num_slots), "ID after a write");
+    expect_reg(MAIN, ID, 32'h4647_0000 + NUM_SLOTS, "ID after a write");
     expect_reg(MAIN, slot_reg(0, SLOT_CFG), SLOT_CFG_RESET, "SLOT_CFG after mode 3");
     expect_reg(MAIN, slot_reg(0, START_FRAME), 0, "START_FRAME after a write");
     write_reg(MAIN, STATUS, 32'h0);
-    if (num_slots == 3) begin
-      write_reg(MAIN, slot_reg(3, NCO_FREQ), 32'h1, ERROR);
-      expect_reg(MAIN, slot_reg(3, NCO_FREQ), 0, "slot that is not built");
+
+    // slot 3 is not built, so its block refuses every write and reads zero
+    for (int offset = 0; offset < 24; offset += 4)
+      write_reg(MAIN, slot_reg(UNBUILT, offset), 32'hffff_ffff, ERROR);
+    for (int offset = 0; offset < 24; offset += 4)
+      expect_reg(MAIN, slot_reg(UNBUILT, offset), 0, "slot 3 after a write");
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      expect_reg(MAIN, slot_reg(slot, SLOT_CTRL), 0, "SLOT_CTRL after writes to slot 3");
+      expect_reg(MAIN, slot_reg(slot, SLOT_CFG), SLOT_CFG_RESET, "SLOT_CFG after writes to slot 3");
+      expect_reg(MAIN, slot_reg(slot, NCO_FREQ), 0, "NCO_FREQ after writes to slot 3");
+      expect_reg(MAIN, slot_reg(slot, GAIN), GAIN_RESET, "GAIN after writes to slot 3");
     end
 
     // an ERROR between two writes back to back, and a read right after a write
@@ -1389,6 +1433,9 @@ module felg_tb;
     ahb.release_bus();
 
     play_all('b0011, 1, 1, KEEP_RUNNING);
+    wait (started[0] && started[1]);
+    for (int offset = 0; offset < 24; offset += 4)
+      expect_reg(MAIN, slot_reg(UNBUILT, offset), 0, "slot 3 while slots 0 and 1 play");
     finish_lives();
   endtask
 
@@ -1415,18 +1462,25 @@ module felg_tb;
     logic [31:0] control;
     logic [31:0] gain_after;
     int first_resp;
+    int pending_resp;
     longint frame;
-    bit ok;
     first_life(8 * 556);
 
     read_frame(MAIN, frame);
     check.cut_life(set_life[0], frame - set_start[0], NEVER);
-    start_traffic();
+
+    // The reset comes 12 ns after a twiddle write starts, when the write has
+    // been passed to the core and waits for the answer. It must not be carried
+    // out after the reset.
+    post(BACKGROUND, OP_ACCESS, TWIDDLE + 12'd24, 1, 2, ~twiddle[6], EITHER);
+    #12;
     lanes.allow_stop = 1;
     core_quiet = 1;
     #0.45 core_rst_n = 1'b0;
     source.abort(0);
-    stop_traffic();
+    while (op_busy[BACKGROUND])
+      @(op_finished);
+    pending_resp = op_resp[BACKGROUND];
     wait_status(MAIN, 1 << CORE_RESET_BIT, 1 << CORE_RESET_BIT, 500, "CORE_RESET");
 
     // in core reset
@@ -1441,27 +1495,49 @@ module felg_tb;
     write_reg(MAIN, slot_reg(0, SLOT_CTRL), control);
     expect_reg(MAIN, slot_reg(0, SLOT_CTRL), control, "SLOT_CTRL written in core reset");
 
-    // first cycle after: a twiddle write, then a gain write, and a beat without sc_sos
+    // First cycle after: a gain write, then a twiddle write, and a beat without
+    // sc_sos. Both writes end before the hclk side sees the core out of reset,
+    // so only the full copy can carry the gain.
     gain_after = {slot_gain[0][31:16] - 16'h0200, slot_gain[0][15:0] + 16'h0180};
-    ahb.set_entry(0, TWIDDLE + 12'd20, 1, ~original, EITHER);
-    ahb.set_entry(1, slot_reg(0, GAIN), 1, gain_after, OKAY);
+    ahb.set_entry(0, slot_reg(0, GAIN), 1, gain_after, OKAY);
+    ahb.set_entry(1, TWIDDLE + 12'd20, 1, ~original, EITHER);
     release_reset(0, 2, SPARE, 0, -1, 1, 0);
-    first_resp = ahb.seq_resp[0];
+    first_resp = ahb.seq_resp[1];
     era++;
-    plan_epoch(0, 0);
+    plan_epoch(0);
     slot_gain[0] = gain_after;
     slot_route[0] = 2'b11;
 
     wait_status(MAIN, 1 << CORE_RESET_BIT, 0, 2000, "leaving core reset");
     core_quiet = 0;
+
+    // The slot is still enabled, so after the full copy it opens a bank and
+    // waits for a symbol. The symbol goes out unasked, because any core access
+    // would carry a copy of the registers too and hide a missing one.
+    #300;
+    send_symbol(0, int'(plan(0, 0)), 0);
+    read_slot_status(MAIN, 0, value);
+    if (value[17] || !value[16] || value[15:0] != 0 || drops_of(value) != 1 ||
+        !bank_in(value, BANK_XFORM))
+      fail($sformatf("slot 0: SLOT_STATUS 0x%08h after core reset, a symbol and one drop expected",
+                     value));
+
     read_core(MAIN, TWIDDLE + 12'd20, value);
     if (first_resp == ERROR && value !== original)
       fail($sformatf("TWIDDLE[5] written by an access that ended ERROR: 0x%08h", value));
     if (first_resp == OKAY && value !== ~original)
       fail($sformatf("TWIDDLE[5] not written by an access that ended OKAY: 0x%08h", value));
-    note($sformatf("twiddle write in the first cycle after core reset ended %s",
+    note($sformatf("twiddle write in the second cycle after core reset ended %s",
                    first_resp == OKAY ? "OKAY" : "ERROR"));
     write_reg(MAIN, TWIDDLE + 12'd20, original);
+    read_core(MAIN, TWIDDLE + 12'd24, value);
+    if (pending_resp == ERROR && value !== twiddle[6])
+      fail($sformatf("TWIDDLE[6] written by the access cut by the reset: 0x%08h", value));
+    if (pending_resp == OKAY && value !== ~twiddle[6])
+      fail($sformatf("TWIDDLE[6] not written by an access that ended OKAY: 0x%08h", value));
+    note($sformatf("twiddle write in flight at core reset ended %s",
+                   pending_resp == OKAY ? "OKAY" : "ERROR"));
+    write_reg(MAIN, TWIDDLE + 12'd24, twiddle[6]);
     expect_reg(MAIN, slot_reg(0, GAIN), gain_after, "GAIN written after core reset");
     read_frame(MAIN, frame);
     if (frame > 4000)
@@ -1469,14 +1545,8 @@ module felg_tb;
     wait (lanes.epochs == planned_epochs);
     lanes.allow_stop = 0;
 
-    // The slot is still enabled, so it opens a bank and waits for a symbol.
-    wait_slot(MAIN, 0, UNTIL_BANK_OPEN, 5000, ok);
-    read_slot_status(MAIN, 0, value);
-    if (value[17] || !value[16] || value[15:0] != 0 || drops_of(value) != 1)
-      fail($sformatf("slot 0: SLOT_STATUS 0x%08h after core reset, one drop expected", value));
-
-    enable_frame[0] = frame;
-    play_now(0, 1, KEEP_RUNNING);
+    enable_frame[0] = 0;
+    call(slot_caller(0), OP_PLAY, 0, 1, KEEP_RUNNING, 1);
     finish_lives();
   endtask
 
@@ -1484,15 +1554,16 @@ module felg_tb;
     logic [31:0] value;
     logic [31:0] gain_first;
     longint frame;
+    int first_drops;
     bit ok;
-    if (num_slots < 4)
-      fatal("hclk_reset needs slot 3");
     first_life(8 * 556);
 
-    // a sticky flag to be cleared
+    // sticky flags to be cleared
     source.send(SPARE, 2, -1, 3, 1, 0);
     source.finish(SPARE);
-    wait_status(MAIN, 32'h4, 32'h4, 500, "DROP[2]");
+    source.send(SPARE, UNBUILT, -1, 2, 1, 0);
+    source.finish(SPARE);
+    wait_status(MAIN, 32'h1f, 32'h14, 500, "DROP[2] and BAD_SLOT");
 
     read_frame(MAIN, frame);
     if (frame > boundary(0, 1) - 400)
@@ -1512,17 +1583,22 @@ module felg_tb;
     if (op_waits[MAIN] != 0)
       fail("read in hclk reset waited");
 
-    // first cycle after: a gain write to an idle slot, and a beat for slot 3
+    // First cycle after: a gain write to an idle slot, which must be ignored
+    // because the port acts on nothing until its synchronizer has let the reset
+    // go, and a beat for the idle slot 1.
     gain_first = 32'h1357_2468;
     ahb.set_entry(0, slot_reg(1, GAIN), 1, gain_first, OKAY);
     source.abort(0);
-    release_reset(1, 1, SPARE, 3, -1, 1, 0);
+    release_reset(1, 1, SPARE, 1, -1, 1, 0);
+    if (ahb.seq_waits[0] != 0)
+      fail($sformatf("write in the first cycle after hclk reset took %0d wait states",
+                     ahb.seq_waits[0]));
     #200;
 
-    // Registers are back at their defaults and the sticky flags are clear. DROP[3]
-    // is left out, because its beat came while the flag crossing left reset.
+    // Registers are back at their defaults and the sticky flags are clear. DROP[1]
+    // is checked below, with the count of the beat that came as the reset ended.
     read_reg(MAIN, STATUS, value);
-    if ((value & 32'h0f17) != 0)
+    if ((value & 32'h0f15) != 0)
       fail($sformatf("STATUS 0x%08h after hclk reset", value));
     expect_reg(MAIN, slot_reg(0, SLOT_CTRL), 0, "SLOT_CTRL after hclk reset");
     expect_reg(MAIN, slot_reg(0, SLOT_CFG), SLOT_CFG_RESET, "SLOT_CFG after hclk reset");
@@ -1530,20 +1606,37 @@ module felg_tb;
     expect_reg(MAIN, slot_reg(0, GAIN), GAIN_RESET, "GAIN after hclk reset");
     expect_reg(MAIN, slot_reg(1, SLOT_CTRL), 0, "SLOT_CTRL written during hclk reset");
     expect_reg(MAIN, slot_reg(1, NCO_FREQ), 0, "NCO_FREQ written during hclk reset");
-    read_reg(MAIN, slot_reg(1, GAIN), value);
-    if (value != gain_first && value != GAIN_RESET)
-      fail($sformatf("GAIN of slot 1 reads 0x%08h after a write in the first cycle", value));
-    note($sformatf("gain write in the first cycle after hclk reset %s",
-                   value == gain_first ? "was taken" : "was not taken"));
-    read_slot_status(MAIN, 3, value);
-    if (drops_of(value) != 1)
-      fail($sformatf("slot 3: DROPS %0d after one beat", drops_of(value)));
+    expect_reg(MAIN, slot_reg(1, GAIN), GAIN_RESET,
+               "GAIN written in the first cycle after hclk reset");
+
+    // The core's flags are cleared with the first full copy after the reset, so
+    // the beat of the first cycle may be counted or not. Flag and count must
+    // agree, and beats after the copy must be counted.
+    read_slot_status(MAIN, 1, value);
+    first_drops = drops_of(value);
+    read_reg(MAIN, STATUS, value);
+    note($sformatf("beat in the first cycle after hclk reset: DROPS %0d, STATUS 0x%08h",
+                   first_drops, value));
+    if (first_drops > 1 || value[1] != (first_drops != 0))
+      fail($sformatf("slot 1: DROPS %0d and STATUS 0x%08h after one beat", first_drops, value));
+    source.send(SPARE, 1, -1, 2, 1, 0);
+    source.finish(SPARE);
+    wait_status(MAIN, 32'h1f, 32'h02, 500, "DROP[1] after hclk reset");
+    read_slot_status(MAIN, 1, value);
+    if (drops_of(value) != first_drops + 2)
+      fail($sformatf("slot 1: DROPS %0d after two more beats", drops_of(value)));
+    write_reg(MAIN, STATUS, 32'h2);
+    wait_status(MAIN, 32'h1f, 0, 500, "DROP[1] cleared after hclk reset");
 
     // The running slot ends period 0 with its old settings, drains and goes idle.
     wait_frame(MAIN, boundary(0, 1) - 200);
     read_slot_status(MAIN, 0, value);
     if (!value[17] || value[15:0] != 0)
       fail($sformatf("slot 0: SLOT_STATUS 0x%08h near the end of period 0", value));
+    wait_frame(MAIN, boundary(0, 1) + 16);
+    read_slot_status(MAIN, 0, value);
+    if (!value[16] || value[17])
+      fail($sformatf("slot 0: SLOT_STATUS 0x%08h in the drain", value));
     wait_frame(MAIN, boundary(0, 1) + drain_frames(0) + 200);
     wait_slot(MAIN, 0, UNTIL_IDLE, 2000, ok);
 
@@ -1585,19 +1678,47 @@ module felg_tb;
     if (value[UNDERFLOW_BIT])
       fail("UNDERFLOW set after dac reset");
 
-    // The FIFO runs dry while core_clk stops. UNDERFLOW stays until dac_rst_n.
+    // The converter clock runs at a tenth of its rate for 4 us. Frames then
+    // wait for room far longer than they take to reach the FIFO, so any error
+    // in the free space overwrites a sample that has not been sent.
     wait_period(0, 1, ok);
+    dac_period = 10.0 * DAC_PERIOD;
+    #4000;
+    dac_period = DAC_PERIOD;
+    read_reg(MAIN, STATUS, value);
+    if (value[UNDERFLOW_BIT])
+      fail("UNDERFLOW set with the slow converter clock");
+
+    // The FIFO runs dry while core_clk stops. UNDERFLOW stays until dac_rst_n.
     wait_frame(MAIN, boundary(0, 1) + 4000);
     epoch_cap[planned_epochs - 1] = lanes.count;
     @(posedge core_clk);
     #0.2 core_clk_stopped = 1;
     #300;
-    core_clk_stopped = 0;
     wait_status(MAIN, 1 << UNDERFLOW_BIT, 1 << UNDERFLOW_BIT, 500, "UNDERFLOW");
     write_reg(MAIN, STATUS, 1 << UNDERFLOW_BIT);
     read_reg(MAIN, STATUS, value);
     if (!value[UNDERFLOW_BIT])
       fail("UNDERFLOW cleared by a write");
+
+    // A converter reset of four cycles while core_clk is still stopped. The
+    // converter side then waits for the core side, and the frames that were
+    // in flight reach the FIFO after the handshake and must be dropped.
+    // FRAME_COUNT can't be read with core_clk stopped, so the samples after
+    // this reset are not compared. Those after the next one are.
+    lanes.allow_stop = 1;
+    @(posedge dac_clk);
+    #0.7 dac_rst_n = 1'b0;
+    repeat (4) @(posedge dac_clk);
+    #0.7 dac_rst_n = 1'b1;
+    wait_status(MAIN, 1 << UNDERFLOW_BIT | 1 << DAC_RESET_BIT, 0, 500,
+                "UNDERFLOW after a converter reset with core_clk stopped");
+    plan_epoch(0);
+    epoch_cap[planned_epochs - 1] = 0;
+    core_clk_stopped = 0;
+    wait (lanes.epochs == planned_epochs);
+    lanes.allow_stop = 0;
+
     dac_reset_start(8, frozen);
     @(posedge dac_clk);
     #0.7 dac_rst_n = 1'b1;
@@ -1612,7 +1733,7 @@ module felg_tb;
     finish_lives();
   endtask
 
-  // Four NR slots start their transforms together while AHB reads and
+  // Three NR slots start their transforms together while AHB reads and
   // rewrites twiddles. Each access may wait eight core cycles more than when
   // the RAM is idle, which is two hclk cycles, plus one for the answer to
   // meet the next hclk edge.
@@ -1639,11 +1760,11 @@ module felg_tb;
         idle_write = op_waits[MAIN];
     end
 
-    for (int set = 0; set < 4; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       setup(set);
-    play_all('b1111, 0);
-    go = '{1, 1, 1, 1};
-    wait (loaded[0] && loaded[1] && loaded[2] && loaded[3]);
+    play_all('b0111, 0);
+    go = '{1, 1, 1, 0};
+    wait (loaded[0] && loaded[1] && loaded[2]);
 
     worst_read = 0;
     worst_write = 0;
@@ -1654,7 +1775,7 @@ module felg_tb;
       bit is_write;
       int allowed;
       k = (i * 37) % 512;
-      is_write = i % 8 == 7;
+      is_write = i % 2 == 1;
       access(MAIN, TWIDDLE + 12'(k * 4), is_write, 3'd2, twiddle[k], OKAY);
       accesses++;
       if (!is_write && op_data[MAIN] !== twiddle[k])
@@ -1689,43 +1810,18 @@ module felg_tb;
     if (bank_in(value, BANK_XFORM) || !bank_in(value, BANK_OPEN))
       fail($sformatf("slot 0: SLOT_STATUS 0x%08h after the boundary, an open bank expected",
                      value));
+
+    // A write that took a slot's RAM cycle would land on the slot's word. Every
+    // word is read back through its even entry.
+    for (int k = 0; k < 512; k += 2) begin
+      read_core(MAIN, TWIDDLE + 12'(k * 4), value);
+      if (value !== twiddle[k])
+        fail($sformatf("TWIDDLE[%0d] reads 0x%08h after the transforms", k, value));
+    end
     finish_lives();
   endtask
 
   // output check
-  function automatic longint align(int epoch, int first, int last);
-    longint frozen;
-    frozen = epoch_base[epoch];
-    for (int step = 0; step <= 48; step++) begin
-      longint candidate;
-      int used;
-      bit ok;
-      candidate = frozen + (step % 2 == 0 ? -longint'(step / 2) : longint'((step + 1) / 2));
-      if (candidate < frozen - 40 || candidate > frozen + 8)
-        continue;
-      used = 0;
-      ok = 1;
-      for (int g = first; g < last && g < first + 256 && ok; g++)
-        for (int antenna = 0; antenna < 2; antenna++) begin
-          logic [31:0] value;
-          bit is_nonzero;
-          if (check.expected(epoch_era[epoch], candidate + longint'(g - first), antenna, value,
-                             is_nonzero) && is_nonzero) begin
-            used++;
-            if (value !== (antenna == 0 ? lanes.rx0[g] : lanes.rx1[g]))
-              ok = 0;
-          end
-        end
-      if (ok && used >= 32) begin
-        $display("converter restart: first frame %0d, FRAME_COUNT stood at %0d", candidate,
-                 frozen);
-        return candidate;
-      end
-    end
-    $display("converter restart: no frame near %0d matches the first samples", frozen);
-    return frozen;
-  endfunction
-
   task automatic check_output();
     int total;
     if (lanes.epochs != planned_epochs)
@@ -1737,16 +1833,15 @@ module felg_tb;
     for (int e = 0; e < total && e < 16; e++) begin
       int first;
       int last;
-      longint base;
       first = lanes.epoch_first[e];
       last = e + 1 < lanes.epochs ? lanes.epoch_first[e + 1] - 4 : lanes.count;
       if (epoch_cap[e] >= 0 && last > epoch_cap[e])
         last = epoch_cap[e];
       if (last > LANE_DEPTH)
         last = LANE_DEPTH;
-      base = epoch_search[e] ? align(e, first, last) : epoch_base[e];
       for (int g = first; g < last; g++)
-        check.compare(epoch_era[e], base + longint'(g - first), lanes.rx0[g], lanes.rx1[g]);
+        check.compare(epoch_era[e], epoch_base[e] + longint'(g - first), lanes.rx0[g],
+                      lanes.rx1[g]);
     end
 
     for (int antenna = 0; antenna < 2; antenna++) begin
@@ -1806,18 +1901,24 @@ module felg_tb;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("felg_tb: test %s, core_clk %0.3f ns", test_name, core_period);
+    // At exactly four core cycles an hclk access always reaches the twiddle
+    // RAM in the same phase of its schedule. At 4.05 ns it drifts through all
+    // four, and the edges still never meet a core_clk edge.
+    if (test_name == "twiddle_rate")
+      hclk_period = 4.05;
+    $display("felg_tb: test %s, core_clk %0.3f ns, hclk %0.3f ns", test_name, core_period,
+             hclk_period);
 
     case (test_name)
-      "workload": start_run("workload", 'b1111);
+      "workload": start_run("workload", 'b0111);
       "lte_single": start_run("lte_single", 'b0001);
       "nr_single": start_run("nr_single", 'b0010);
       "extended": start_run("extended", 'b0100);
       "staggered": start_run("staggered", 'b0111);
       "mode_change": start_run("mode_change", 'b10001);
-      "disable": start_run("disable", 'b1000);
+      "disable": start_run("disable", 'b0100);
       "ahb_b2b": start_run("ahb_b2b", 'b0011);
-      "twiddle_rate": start_run("twiddle_rate", 'b1111);
+      "twiddle_rate": start_run("twiddle_rate", 'b0111);
       "core_reset", "hclk_reset", "dac_reset": start_run("resets", 'b0001);
       default: fatal({"unknown test ", test_name});
     endcase

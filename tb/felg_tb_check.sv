@@ -33,7 +33,7 @@ module felg_tb_check;
   bit hinted = 0;
 
   // Loop bounds are variables, so that Verilator keeps the loops rolled.
-  int slots = 4;
+  int slots = 3;
   int antennas = 2;
 
   initial begin
