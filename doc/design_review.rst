@@ -68,7 +68,11 @@ First review
      - Word positions p and p + 32 share their cached twiddles (a factor of
        j apart), so reads stay at 0.125 a cycle and AHB waits at most eight
        cycles.
-     - run ``twiddle_rate``
+     - run ``twiddle_rate`` (AHB wait). With three slots every fourth RAM
+       cycle is free, so the run no longer loads the RAM as four slots
+       would. The engine's own rate of at most eight reads in 64 cycles was
+       measured on the engine alone, outside the testbench, and is not
+       checked by a run here.
    * - 7
      - Beats of two slots can interleave, so each slot needs its own packer,
        which the input estimate left out.
@@ -132,7 +136,8 @@ Second review
      - After an hclk reset a running slot takes only ``ENABLE`` = 0, finishes
        its period with its own settings, drains, and takes the rest once
        idle.
-     - run ``hclk_reset``
+     - run ``hclk_reset``; that the slot then takes the rest once idle is not
+       seen on its own, because the run writes every register again
    * - 13
      - The lane budget left out the scan mux at the dac_clk root, about
        30 ps at 0.63 V, which used up the whole lane margin.
@@ -146,7 +151,7 @@ Second review
      - serious
      - ``sc_sos`` restarts the slot's packer and bank address, and after a
        bank opens the slot's beats are dropped until a beat with ``sc_sos``.
-     - runs ``input_rules`` and ``staggered``
+     - runs ``nr_single`` and ``staggered``
    * - 15
      - A configuration write just after a core reset ended got OKAY but was
        never sent, because the core had already taken its copy.

@@ -184,6 +184,8 @@ after it.
 
 The converter sends the frames in order, one sample per antenna per frame, so
 sample j at the converter pins after the serializer has started is frame j.
+The frames follow dac_clk at any rate up to the core's 250 Msps, since the
+sequencer starts a frame only when the FIFO has room.
 
 Enabling and disabling a slot
 -----------------------------
@@ -464,6 +466,8 @@ Requests that meet
      - both load; order between slots is free
    * - ``STATUS`` W1C and a new event in the same cycle
      - the flag stays set
+   * - twiddle access cut off by a core reset
+     - ERROR, and the RAM is unchanged
 
 Resets
 ------
@@ -493,7 +497,10 @@ reset.
        sticky flags; the AHB port gives OKAY with no wait state while in
        reset, and in the two hclk cycles after hresetn rises that its
        synchronizer takes, and acts on no transfer then. ``STATUS`` shows the
-       sticky flags clear until the full copy below has been taken. After it the hclk side requests a full
+       sticky flags clear until the full copy below has been taken. The core
+       clears its flags and drop counts with that copy, about 35 ns after
+       hresetn rises, so a beat dropped in that time may or may not be
+       counted; the flag and the count always agree. After it the hclk side requests a full
        copy. A slot that is running takes only ``ENABLE`` = 0 from that copy,
        finishes its period with the mode, window, scaling, gains, routing and
        frequency that it had, drains, and only then takes the rest of the
