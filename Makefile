@@ -16,7 +16,7 @@ SIGNOFF_CONFIG = signoff/felgueiras.toml
 
 .PHONY: test early
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
