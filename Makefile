@@ -22,3 +22,12 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
 include flow/backend.mk
 include flow/checks.mk
+
+# Every stage from a clean checkout to the hand-off views, then the sign-off
+# and the project's own checks of the targets that it does not measure
+.PHONY: signoff
+signoff: final views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
