@@ -151,3 +151,8 @@ sources.VSS = [
     ["M9", 253.08, 134.0], ["M9", 253.08, 140.0], ["M9", 253.08, 146.0],
     ["M9", 253.08, 184.0], ["M9", 253.08, 190.0], ["M9", 253.08, 196.0],
 ]
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "AHB-Lite target: bursts are taken as single transfers and protection is not checked, and NONSEQ and SEQ are handled alike, so only htrans[1] is read"
