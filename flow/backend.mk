@@ -21,12 +21,13 @@ BACKEND_HOOKS ?= tools/backend_hooks.tcl
 RUNS_TABLE ?= runs/runs.csv
 BACKEND_SCRIPTS = $(addprefix flow/,backend.tcl libraries.tcl rc.tcl checks.tcl report.tcl lanes.tcl) $(BACKEND_HOOKS)
 
-CTS_VARS = PLATFORM_DIR CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MUX DAC_TREE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW \
-	SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_CLOCK_LEVELS SRAM_CLOCK_BUFFER CONVERTER_MUX CONVERTER_INVERTER CONVERTER_BUFFER SELECT_BUFFER \
+CTS_VARS = PLATFORM_DIR CTS_WIRE_LAYER CTS_ROOT_BUFFER CTS_BUFFERS CLOCK_MUX DAC_TREE_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MAX_SKEW TREE_REPAIR_SKEW \
+	SRAM_CLOCK_LEAD_MIN SRAM_CLOCK_LEAD_MAX SRAM_CLOCK_LEVELS SRAM_CLOCK_BUFFERS CONVERTER_MASTERS CONVERTER_BUFFER SELECT_BUFFER \
 	CONVERTER_LAYERS FORWARDED_CLOCK_WIRE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 ROUTE_VARS = PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS GLOBAL_ROUTE_ADJUSTMENT ANTENNA_DIODE FILL_CELLS \
 	DETAILED_ROUTE_ITERATIONS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN CONVERTER_LAYERS FORWARDED_CLOCK_WIRE
-ECO_VARS = PLATFORM_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS FILL_CELLS DETAILED_ROUTE_ITERATIONS
+ECO_VARS = PLATFORM_DIR ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_CELLS ECO_PORT_BUFFER ECO_HOLD_SPREAD \
+	ECO_HOLD_WIRE_CREDIT ECO_HOLD_LAYERS ECO_SHIFT_HOLD_CELL FILL_CELLS DETAILED_ROUTE_ITERATIONS
 FINAL_VARS = PLATFORM_DIR
 
 # A stage's run is named by its inputs, so that the rows of one build in
@@ -37,10 +38,14 @@ view_env = DESIGN_TOP=$(DESIGN_TOP) SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) 
 	STAGE_DIR=$(VIEWS_DIR) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_DIR)/$(DESIGN_TOP).spef
 
 # Runs a stage script; its log stays in the stage folder.
-define run_stage
-	rm -f $@
+define run_script
 	$(backend_env) $(2) $(PNR) $(PNR_LOG) $(1)/$(3).log flow/$(3).tcl > /dev/null 2>&1 \
 		|| { grep -i "error" $(1)/$(3).log | tail -5; exit 1; }
+endef
+
+define run_stage
+	rm -f $@
+	$(call run_script,$(1),$(2),$(3))
 	@test -f $@
 	@cat $(1)/report.txt
 endef
@@ -80,17 +85,22 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	$(call run_stage,$(ROUTE_DIR),CTS_DB=$(CTS_DB),route)
 	$(call lane_report,$(ROUTE_DIR),$(ROUTE_DB),$(ROUTE_DIR))
 
-# ECO round on the routed database
+# ECO rounds on the routed database, scan shift first
 $(ECO_DIR)/inputs.sha: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(SDC_FUNC) flow/eco.tcl $(BACKEND_SCRIPTS) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),$(ECO_VARS))
+	$(call stamp,$(ROUTE_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/eco_shift.tcl flow/eco.tcl $(BACKEND_SCRIPTS) \
+		$(ECO_SPEF_SLOW) $(ECO_SPEF_FAST),$(ECO_VARS))
 
 $(ECO_DB): $(ECO_DIR)/inputs.sha
-	$(call run_stage,$(ECO_DIR),ROUTE_DB=$(ROUTE_DB),eco)
+	rm -f $(ECO_DIR)/shift.odb
+	$(call run_script,$(ECO_DIR),ROUTE_DB=$(ROUTE_DB),eco_shift)
+	@cat $(ECO_DIR)/shift.txt
+	$(call run_stage,$(ECO_DIR),SHIFT_DB=$(ECO_DIR)/shift.odb,eco)
+	rm -f $(ECO_DIR)/shift.odb
 	$(call lane_report,$(ECO_DIR),$(ECO_DB),$(ECO_DIR))
 
 # Final database, DEF, netlist and parasitics for sign-off
 $(FINAL_DIR)/inputs.sha: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(SDC_FUNC) flow/final.tcl $(BACKEND_SCRIPTS),$(FINAL_VARS))
+	$(call stamp,$(ECO_DB) $(SDC_FUNC) $(SDC_SHIFT) flow/final.tcl $(BACKEND_SCRIPTS),$(FINAL_VARS))
 
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 	$(call run_stage,$(FINAL_DIR),ECO_DB=$(ECO_DB),final)

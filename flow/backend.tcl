@@ -42,10 +42,35 @@ proc hook {name args} {
 }
 
 # Supplies of added cells
-# Cells that the tree builder and the repairs add, or that the repairs
-# rebuild, join the grid by the floorplan's rules, which the database keeps.
+# Cells that the tree builder and the repairs add or rebuild join VDD and
+# VSS by the rules that the floorplan stored in the database. No rule may be
+# declared again here, because add_global_connection makes its net afresh
+# where the net is missing, and that net has no grid.
 proc connect_supplies {} {
+    set block [ord::get_db_block]
+    if {[llength [$block getGlobalConnects]] == 0} {
+        error "supplies: the database holds no global connection rules"
+    }
     global_connect
+    set open 0
+    set first ""
+    foreach inst [$block getInsts] {
+        foreach pin [$inst getITerms] {
+            if {[$pin getSigType] ni {POWER GROUND}} {
+                continue
+            }
+            if {[$pin getNet] eq "NULL"} {
+                incr open
+                if {$first eq ""} {
+                    set first "[$inst getName]/[[$pin getMTerm] getName]"
+                }
+            }
+        }
+    }
+    puts "supplies: $open supply pins unconnected"
+    if {$open > 0} {
+        error "supplies: $open supply pins unconnected, such as $first"
+    }
 }
 
 # Constraints after the tree
@@ -79,51 +104,259 @@ proc set_lanes_aside {} {
 }
 
 # Clock arrival
-# Returns the early and late arrival at a clock pin in one corner, or an
-# empty list where the pin sees no edge of the clock.
+# Returns the early and late latency of a clock pin at its active edge in
+# one corner, or an empty list where the pin sees no such edge. A
+# falling-edge pin counts from the falling edge of its clock.
 proc pin_arrival {pin clock corner {edge ^}} {
     with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
-    set head "($clock $edge) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        return {}
+    set pattern [expr {$edge eq "^" ? {r ([-0-9.]+):([-0-9.]+)} : {f ([-0-9.]+):([-0-9.]+)}}]
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[string first "($clock $edge)" $line] == 0 && [regexp $pattern $line -> early late]} {
+            set offset [expr {$edge eq "^" ? 0.0 : [get_property [get_clocks $clock] period] / 2.0}]
+            return [list [expr {$early - $offset}] [expr {$late - $offset}]]
+        }
     }
-    return [list $early $late]
+    return {}
 }
 
+# Clock pins of a clock's flops, each with its active edge; the SRAMs are
+# left out.
 proc flop_clock_pins {clock} {
     set pins {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        if {![get_property [get_cells -of_objects $pin] is_macro]} {
-            lappend pins $pin
+    foreach {option edge} {-rise_clock ^ -fall_clock v} {
+        foreach pin [all_registers $option $clock -edge_triggered -clock_pins] {
+            if {![get_property [get_cells -of_objects $pin] is_memory]} {
+                lappend pins [list $pin $edge]
+            }
         }
     }
     return $pins
 }
 
-# Latency of the rising-edge flops of a clock in one corner: least, most
-# and their difference, each pin taken midway between its early and late arrival so
-# that the derates do not count as skew
+# Latency of a clock's flops in one corner: the latest late arrival, which
+# is the insertion delay, and the earliest early arrival. Skew is their
+# difference, so the derates count in it, as the project's clock check
+# counts them.
 proc clock_spread {clock corner} {
-    set low ""
-    set high ""
-    foreach pin [flop_clock_pins $clock] {
-        set arrival [pin_arrival $pin $clock $corner]
+    set early_least ""
+    set late_most ""
+    foreach item [flop_clock_pins $clock] {
+        lassign $item pin edge
+        set arrival [pin_arrival $pin $clock $corner $edge]
         if {![llength $arrival]} {
             continue
         }
-        set mid [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
-        if {$low eq "" || $mid < $low} {
-            set low $mid
+        lassign $arrival early late
+        if {$early_least eq "" || $early < $early_least} {
+            set early_least $early
         }
-        if {$high eq "" || $mid > $high} {
-            set high $mid
+        if {$late_most eq "" || $late > $late_most} {
+            set late_most $late
         }
     }
-    if {$low eq ""} {
+    if {$early_least eq ""} {
         error "clocks: $clock reaches no flop in corner $corner"
     }
-    return [list $low $high [expr {$high - $low}]]
+    return [list $early_least $late_most [expr {$late_most - $early_least}]]
+}
+
+# Channel flops of an SRAM
+# The flops whose outputs reach the SRAM's inputs through logic alone. The
+# walk stops at any other cell with a clock pin, as the clock check's does.
+proc channel_flops {sram} {
+    set flops [dict create]
+    set seen [dict create]
+    set pins [get_pins -of_objects $sram -filter "direction == input && !is_clock"]
+    while {[llength $pins]} {
+        set pins [lassign $pins pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net] || [dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {[llength [get_pins -quiet -of_objects $cell -filter "is_clock"]]} {
+                if {[get_property $cell is_sequential] && ![get_property $cell is_memory]} {
+                    dict set flops [get_full_name $cell] $cell
+                }
+            } else {
+                lappend pins {*}[get_pins -of_objects $cell -filter "direction == input"]
+            }
+        }
+    }
+    return [dict values $flops]
+}
+
+# Lead of an SRAM clock pin over its channel flops in one corner: least,
+# mean and most, each pin taken midway between its early and late arrival
+proc sram_lead {sram_pin flops clock corner} {
+    lassign [pin_arrival $sram_pin $clock $corner] early late
+    set sram_at [expr {($early + $late) / 2.0}]
+    set values {}
+    foreach flop $flops {
+        set arrival [pin_arrival [get_pins -of_objects $flop -filter "is_clock"] $clock $corner]
+        if {[llength $arrival]} {
+            lappend values [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0 - $sram_at}]
+        }
+    }
+    if {![llength $values]} {
+        error "clocks: no channel flop of [get_full_name $sram_pin] sees $clock"
+    }
+    return [list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] \
+        [tcl::mathfunc::max {*}$values]]
+}
+
+# Clock figures of a stage
+# Insertion and skew of each clock at each corner, and the lead of every
+# SRAM, as a table for clocks.txt and a dict for the stage report
+proc clock_figures {} {
+    set lines [list [format "%-8s %-6s %12s %12s %8s" clock corner earliest_ps insertion_ps skew_ps]]
+    set figures [dict create]
+    foreach clock {core_clk dac_clk hclk} {
+        foreach corner $::library_corners {
+            lassign [clock_spread $clock $corner] early late skew
+            lappend lines [format "%-8s %-6s %12.1f %12.1f %8.1f" $clock $corner $early $late $skew]
+            dict set figures ${clock}_insertion_${corner}_ps [format %.1f $late]
+            dict set figures ${clock}_skew_${corner}_ps [format %.1f $skew]
+        }
+    }
+    lappend lines "" [format "%-36s %-10s %5s  %s" sram clock flops "lead by corner: least, mean, most (ps)"]
+    foreach sram [get_cells -hier * -filter "is_memory"] {
+        set sram_pin [get_pins -of_objects $sram -filter "is_clock"]
+        set clock [get_name [lindex [get_property $sram_pin clocks] 0]]
+        set flops [channel_flops $sram]
+        set text {}
+        foreach corner $::library_corners {
+            set lead [sram_lead $sram_pin $flops $clock $corner]
+            lappend text "$corner [join [lmap value $lead {format %.1f $value}] {, }]"
+            foreach {key pick} {least min most max} {
+                set name sram_lead_${corner}_${key}_ps
+                set mean [lindex $lead 1]
+                if {![dict exists $figures $name]} {
+                    dict set figures $name [format %.1f $mean]
+                } else {
+                    dict set figures $name [format %.1f [tcl::mathfunc::$pick [dict get $figures $name] $mean]]
+                }
+            }
+        }
+        lappend lines [format "%-36s %-10s %5d  %s" [get_full_name $sram] $clock [llength $flops] [join $text {; }]]
+    }
+    return [list $lines $figures]
+}
+
+# ECO rounds
+# Routed wires are extracted, written beside the stage's database and read
+# back.
+proc extract_own {} {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
+    read_spef $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
+}
+
+proc limit_violations {} {
+    with_output_to_variable text {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+    }
+    return [regexp -all -line {\(VIOLATED\)} $text]
+}
+
+proc worst {delay} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set slack [get_property $end slack]
+        if {![string match fwd_clk* [get_property [get_property $end endpoint_clock] name]] && ($worst eq "" || $slack < $worst)} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+proc end_slack {end_pin delay} {
+    set ends [find_timing_paths -to $end_pin -path_delay $delay -group_path_count 1 -sort_by_slack]
+    return [expr {[llength $ends] ? [get_property [lindex $ends 0] slack] : 1e9}]
+}
+
+proc end_object {name} {
+    return [expr {[llength [get_ports -quiet $name]] ? [get_ports $name] : [get_pins $name]}]
+}
+
+# Load pin of a hold patch: the end itself, or the input of the buffer
+# that drives a port end
+proc chain_load {end_pin} {
+    if {![get_property $end_pin is_port]} {
+        return $end_pin
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $end_pin] -filter "direction == output"]]
+    return [get_pins -of_objects $driver -filter "direction == input"]
+}
+
+# Nets as they stand
+# A net whose pins change or move loses its wires, so that the router draws
+# it again. Every other net keeps its wires.
+proc net_signatures {} {
+    set found [dict create]
+    foreach net [$::block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pins {}
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            lappend pins [list [$inst getName] [[$pin getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]]
+        }
+        dict set found [$net getName] [lsort $pins]
+    }
+    return $found
+}
+
+# Cells that stand are locked while new and resized ones are legalized, so
+# that routed neighbours stay where they are.
+proc lock_placed {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked [$inst getName]
+        }
+    }
+    return $locked
+}
+
+proc release {locked} {
+    foreach name $locked {
+        set inst [$::block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+# Legalizes the round's cells, takes the wires off every changed net and
+# routes them again. Returns the count of changed nets. The constraints are
+# read again before the new wires are extracted, because a load set after
+# the parasitics is timed wrongly.
+proc route_round {signatures locked} {
+    release $locked
+    detailed_placement
+    check_placement -verbose
+    set touched 0
+    dict for {name pins} [net_signatures] {
+        if {[dict exists $signatures $name] && [dict get $signatures $name] eq $pins} {
+            continue
+        }
+        incr touched
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    file delete $::env(STAGE_DIR)/drc.rpt
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 0
+    hook after_detailed_route
+    return $touched
 }
 
 # Slack by clock
@@ -233,6 +466,15 @@ proc design_areas {} {
 # that go into the summary beside the slacks.
 proc report_stage {stage figures} {
     set out_dir $::env(STAGE_DIR)
+    lassign [clock_figures] clock_lines clock_values
+    set file [open $out_dir/clocks.txt w]
+    puts $file [join $clock_lines \n]
+    close $file
+    set clock_note [format "core_clk insertion %s/%s ps; skew %s/%s ps; SRAM lead %s to %s/%s to %s ps (SS/FF)" \
+        {*}[lmap name {core_clk_insertion_slow_ps core_clk_insertion_fast_ps core_clk_skew_slow_ps core_clk_skew_fast_ps
+            sram_lead_slow_least_ps sram_lead_slow_most_ps sram_lead_fast_least_ps sram_lead_fast_most_ps} {dict get $clock_values $name}]]
+    set figures [dict merge $clock_values $figures]
+    dict set figures note [expr {[dict exists $figures note] ? "[dict get $figures note]; $clock_note" : $clock_note}]
     lassign [design_areas] cell_area utilization
     set lines [list "$stage of $::env(DESIGN_TOP)" ""]
     lappend lines [format "%-10s %-7s %10s %12s %8s %10s %12s %8s" clock corner setup_wns setup_tns failing hold_wns hold_tns failing]
@@ -264,6 +506,7 @@ proc report_stage {stage figures} {
     puts $out [join $lines \n]
     close $out
     puts [join $lines \n]
+    puts [join $clock_lines \n]
 
     # The run table takes core_clk's setup at the slow corner and the worst
     # hold of both corners, without the lanes.

@@ -3,26 +3,41 @@
 # Clock trees
 # Clock wires are estimated as M5, where the tree is routed, not at the
 # platform's mean of all layers, which is nearly three times as resistive.
-# SLVT buffers and scan muxes take about 50 ps off core_clk's insertion at
-# SS, which keeps it under 350 ps, for under 1% of the cells.
+# The tree is built of SLVT buffers of x12 and up in clusters of 32, which
+# takes about 60 ps off core_clk's insertion at SS against a tree free to
+# use x4 and x8 buffers in clusters of 64.
 export CTS_WIRE_LAYER = M5
 export CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-export CTS_BUFFERS = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CLOCK_MUX = AO22x2_ASAP7_75t_SL
-export CTS_CLUSTER_SIZE = 64
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE = 32
+export CTS_CLUSTER_DIAMETER = 40
+
+# The builder's own skew bound stays loose, because a bound of 20 ps made
+# the tree 20 ps later. The tree is evened out to TREE_REPAIR_SKEW once the
+# SRAM buffers hang on it.
 export CTS_MAX_SKEW = 60
+export TREE_REPAIR_SKEW = 20
+
+# SRAM clocks
+# Levels above the leaves, and the buffers that the SRAM clock pin may be
+# driven by, from fastest to slowest. None is under x4, whose slew at the
+# 25 fF pin stays inside the clock slew limit.
 export SRAM_CLOCK_LEAD_MIN = 30
 export SRAM_CLOCK_LEAD_MAX = 60
 export SRAM_CLOCK_LEVELS = 3
-export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
+export SRAM_CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_R \
+	BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 
 # Converter outputs
-# Every output gets the same three masters. FORWARDED_CLOCK_WIRE is the
-# least length in um of each forwarded clock's port net; the router draws
-# it out with turns of wire on CONVERTER_LAYERS.
-export CONVERTER_MUX = AO222x2_ASAP7_75t_L
-export CONVERTER_INVERTER = INVx2_ASAP7_75t_L
+# CONVERTER_MASTERS gives the master of each cell of felg_ddr_out by its
+# leaf name, the same for all 20 outputs, and CONVERTER_BUFFER follows them
+# at each port. SELECT_BUFFER drives the select pins of the stages from the
+# dac_clk pin; left empty, they take the port net itself.
+# FORWARDED_CLOCK_WIRE is the least length in um of each forwarded clock's
+# port net, which the router draws out with turns of wire on
+# CONVERTER_LAYERS.
+export CONVERTER_MASTERS = u_mux AO222x2_ASAP7_75t_L u_inv INVx2_ASAP7_75t_L
 export CONVERTER_BUFFER = BUFx6f_ASAP7_75t_L
 export SELECT_BUFFER = BUFx12f_ASAP7_75t_L
 export DAC_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
@@ -49,5 +64,10 @@ export ECO_SPEF_SLOW ?=
 export ECO_SPEF_FAST ?=
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
-export ECO_HOLD_CELL = BUFx2_ASAP7_75t_R
-export ECO_HOLD_CELLS = 8
+export ECO_HOLD_CELL = BUFx12f_ASAP7_75t_SL
+export ECO_HOLD_CELLS = 24
+export ECO_PORT_BUFFER = BUFx6f_ASAP7_75t_SL
+export ECO_HOLD_SPREAD = 45
+export ECO_HOLD_WIRE_CREDIT = 12
+export ECO_HOLD_LAYERS = M2-M3
+export ECO_SHIFT_HOLD_CELL = BUFx2_ASAP7_75t_R

@@ -24,7 +24,21 @@ if {$spef ne "" && [file exists $spef]} {
 # derates included. The SDC's window makes that the setup and hold checks of
 # the port on the paths through the mux selects, so the lead at setup is the
 # setup slack plus 11 ps and the lead at hold is 40 ps less the hold slack.
-set selects [get_pins -of_objects [get_cells -hier *u_mux -filter "ref_name =~ AO222x2_ASAP7_75t_*"] -filter "name == A2 || name == B2"]
+# The selects are the loads of the dac_clk port net, or of the select
+# buffer where there is one, but for the buffer of the launch flops' tree.
+set selects {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports dac_clk]] -filter "direction == input"] {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[string match dac_select_buffer* $cell]} {
+        set branch [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+        lappend selects {*}[get_pins -of_objects $branch -filter "direction == input"]
+    } elseif {![string match dac_tree_buffer* $cell]} {
+        lappend selects $pin
+    }
+}
+if {![llength $selects]} {
+    error "lanes: dac_clk reaches no select pin"
+}
 set lines [list "lanes at corner $corner, [expr {$spef eq "" ? "estimated wires" : "extracted wires"}] (ps)"]
 lappend lines [format "%-14s %-9s %9s %9s %9s %9s %9s %9s" port clock latest earliest setup hold lead_min lead_max]
 set worst_setup ""

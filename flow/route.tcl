@@ -97,4 +97,4 @@ write_spef $out/$::env(DESIGN_TOP).spef
 read_spef $out/$::env(DESIGN_TOP).spef
 
 report_stage route [dict create overflow $overflow crowded_edges $crowded drc $drc antennas $antennas \
-    note "$crowded gcell edges over the reduced capacity, none over the tracks"]
+    note "$crowded gcell edges over the reduced capacity; none over the tracks"]

@@ -17,3 +17,19 @@ place-8b,placement,,,,105.8,0.0,,,,fence of the back end and the logic in front 
 place-8c,placement,63580,29084,55.2,-71.3,-214.9,,,,fence of the back-end registers alone; route estimate top 1% at 2.07 of the target
 place-8d,placement,63372,29005,55.0,61.7,0.0,,,,fence of the rotator and crossbar and frame sequencer east of the twiddle RAM; route estimate top 1% at 2.54 of the target
 place-8,placement,63417,29043,55.1,104.8,0.0,,,,three slots without a back-end fence; 63417 placed cells against 78648 with four slots (place-5); route estimate top 1% at 0.96 of the target; hclk +848.7 and dac_clk +524.7
+cts-6c21d6298b,cts,68001,29540,56.0,10.2,0.0,-31.8,,,3871 hold cells; core_clk insertion 300.4/205.2 ps; skew 65.7/52.6 ps; SRAM lead 44.9 to 53.3/27.3 to 40.2 ps (SS/FF)
+route-595646b897,route,68682,29594,56.1,18.1,0.0,-56.0,0,0,0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+eco-c33682b90d,eco,68814,29606,56.1,18.1,0.0,7.2,,0,ECO round: setup 18.1 to 18.1 ps  hold -56.0 to 7.2 ps  limit violations 0 to 0  195 nets changed  11 hold cells on 1 ends; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+final-952967eb65,final,68814,29606,56.1,18.1,0.0,7.2,,0,database and DEF for sign-off; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+eco-d3b6e1d7d3,eco,68844,29608,56.1,18.1,0.0,7.2,,0,ECO round: setup 18.1 to 18.1 ps  hold -56.0 to 7.2 ps  limit violations 0 to 0  195 nets changed  11 hold cells on 1 ends; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+final-21f8892b9a,final,68844,29608,56.1,18.1,0.0,7.2,,0,database and DEF for sign-off; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+eco-160db7282d,eco,68848,29608,56.1,18.1,0.0,7.2,,0,ECO round: setup 18.1 to 18.1 ps  hold -56.0 to 7.2 ps  limit violations 0 to 0  195 nets changed  11 hold cells on 1 ends; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+final-623164305a,final,68848,29608,56.1,18.1,0.0,7.2,,0,database and DEF for sign-off; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+cts-53c23b23ac,cts,67668,29482,55.9,8.3,0.0,-37.1,,,rebuild from the current RTL in a clean copy; 3828 hold cells; core_clk insertion 299.0/204.7 ps; skew 66.0/48.6 ps; SRAM lead 40.3 to 55.0/27.1 to 37.7 ps (SS/FF)
+route-607bf399b3,route,68493,29552,56.0,17.0,0.0,-56.6,0,0,rebuild from the current RTL in a clean copy; 0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 273.3/182.4 ps; skew 64.2/46.1 ps; SRAM lead 39.6 to 52.8/26.6 to 35.9 ps (SS/FF)
+eco-74bffa0561,eco,68647,29565,56.1,17.2,0.0,7.2,,0,rebuild from the current RTL in a clean copy; ECO round: setup 17.0 to 17.2 ps  hold -56.6 to 7.2 ps  limit violations 0 to 0  257 nets changed  10 hold cells on 1 ends; core_clk insertion 273.3/182.4 ps; skew 64.2/46.1 ps; SRAM lead 39.6 to 52.8/26.6 to 35.9 ps (SS/FF)
+final-8380a441a5,final,68647,29565,56.1,17.2,0.0,7.2,,0,rebuild from the current RTL in a clean copy; database and DEF for sign-off; core_clk insertion 273.3/182.4 ps; skew 64.2/46.1 ps; SRAM lead 39.6 to 52.8/26.6 to 35.9 ps (SS/FF)
+cts-890147f402,cts,68001,29540,56.0,10.2,0.0,-31.8,,,3871 hold cells; core_clk insertion 300.4/205.2 ps; skew 65.7/52.6 ps; SRAM lead 44.9 to 53.3/27.3 to 40.2 ps (SS/FF)
+route-12531d88a6,route,68682,29594,56.1,18.1,0.0,-56.0,0,0,0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+eco-54e3bd8863,eco,68848,29608,56.1,18.1,0.0,7.2,,0,ECO round: setup 18.1 to 18.1 ps  hold -56.0 to 7.2 ps  limit violations 0 to 0  195 nets changed  11 hold cells on 1 ends; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+final-32804598b6,final,68848,29608,56.1,18.1,0.0,7.2,,0,database and DEF for sign-off; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
