@@ -18,9 +18,17 @@ proc hook_converter_routing {port_nets forwarded_nets} {
     set_net_routing -min_length $::env(FORWARDED_CLOCK_WIRE) [get_nets $forwarded_nets]
 }
 
-# Clock tree after the SRAMs are hung on it
+# Hold chains of the ECO stage
+# Their links keep to the thin layers, where their wire delay is largest.
+proc hook_hold_wiring {nets} {
+    set_net_routing -layers $::env(ECO_HOLD_LAYERS) [get_nets $nets]
+}
+
+# Clock tree once the SRAM buffers load it
+# The tree is evened out by skew alone, because a round judged by slack
+# spends skew on the data paths.
 proc hook_after_tree {} {
-    repair_clock_tree -max_skew $::env(CTS_MAX_SKEW)
+    repair_clock_tree -max_skew $::env(TREE_REPAIR_SKEW) -no_timing
 }
 
 # After detailed routing
