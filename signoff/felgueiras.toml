@@ -1,4 +1,4 @@
-include = "signoff/felgueiras.limits.toml"
+include = ["signoff/felgueiras.limits.toml", "signoff/felgueiras.power.toml"]
 design = "design.json"
 
 [vars]
@@ -96,62 +96,6 @@ reason = "core_clk to dac_clk: FIFO entries, read only behind the synchronized w
 # Bumps on a 50 um array for each rail, fed at three points along the M9
 # strap under each 16 um pad. The straps repeat every 12.5 um from the core
 # edge (VSS at 2 um, VDD at 8.25 um), so the points follow the outline.
-[power]
-sources.VDD = [
-    ["M9", 34.33, 9.0], ["M9", 34.33, 15.0], ["M9", 34.33, 21.0],
-    ["M9", 34.33, 59.0], ["M9", 34.33, 65.0], ["M9", 34.33, 71.0],
-    ["M9", 34.33, 109.0], ["M9", 34.33, 115.0], ["M9", 34.33, 121.0],
-    ["M9", 34.33, 159.0], ["M9", 34.33, 165.0], ["M9", 34.33, 171.0],
-    ["M9", 34.33, 209.0], ["M9", 34.33, 215.0], ["M9", 34.33, 221.0],
-    ["M9", 84.33, 9.0], ["M9", 84.33, 15.0], ["M9", 84.33, 21.0],
-    ["M9", 84.33, 59.0], ["M9", 84.33, 65.0], ["M9", 84.33, 71.0],
-    ["M9", 84.33, 109.0], ["M9", 84.33, 115.0], ["M9", 84.33, 121.0],
-    ["M9", 84.33, 159.0], ["M9", 84.33, 165.0], ["M9", 84.33, 171.0],
-    ["M9", 84.33, 209.0], ["M9", 84.33, 215.0], ["M9", 84.33, 221.0],
-    ["M9", 134.33, 9.0], ["M9", 134.33, 15.0], ["M9", 134.33, 21.0],
-    ["M9", 134.33, 59.0], ["M9", 134.33, 65.0], ["M9", 134.33, 71.0],
-    ["M9", 134.33, 109.0], ["M9", 134.33, 115.0], ["M9", 134.33, 121.0],
-    ["M9", 134.33, 159.0], ["M9", 134.33, 165.0], ["M9", 134.33, 171.0],
-    ["M9", 134.33, 209.0], ["M9", 134.33, 215.0], ["M9", 134.33, 221.0],
-    ["M9", 184.33, 9.0], ["M9", 184.33, 15.0], ["M9", 184.33, 21.0],
-    ["M9", 184.33, 59.0], ["M9", 184.33, 65.0], ["M9", 184.33, 71.0],
-    ["M9", 184.33, 109.0], ["M9", 184.33, 115.0], ["M9", 184.33, 121.0],
-    ["M9", 184.33, 159.0], ["M9", 184.33, 165.0], ["M9", 184.33, 171.0],
-    ["M9", 184.33, 209.0], ["M9", 184.33, 215.0], ["M9", 184.33, 221.0],
-    ["M9", 234.33, 9.0], ["M9", 234.33, 15.0], ["M9", 234.33, 21.0],
-    ["M9", 234.33, 59.0], ["M9", 234.33, 65.0], ["M9", 234.33, 71.0],
-    ["M9", 234.33, 109.0], ["M9", 234.33, 115.0], ["M9", 234.33, 121.0],
-    ["M9", 234.33, 159.0], ["M9", 234.33, 165.0], ["M9", 234.33, 171.0],
-    ["M9", 234.33, 209.0], ["M9", 234.33, 215.0], ["M9", 234.33, 221.0],
-    ["M9", 284.33, 9.0], ["M9", 284.33, 15.0], ["M9", 284.33, 21.0],
-    ["M9", 284.33, 59.0], ["M9", 284.33, 65.0], ["M9", 284.33, 71.0],
-    ["M9", 284.33, 109.0], ["M9", 284.33, 115.0], ["M9", 284.33, 121.0],
-    ["M9", 284.33, 159.0], ["M9", 284.33, 165.0], ["M9", 284.33, 171.0],
-    ["M9", 284.33, 209.0], ["M9", 284.33, 215.0], ["M9", 284.33, 221.0],
-]
-sources.VSS = [
-    ["M9", 53.08, 34.0], ["M9", 53.08, 40.0], ["M9", 53.08, 46.0],
-    ["M9", 53.08, 84.0], ["M9", 53.08, 90.0], ["M9", 53.08, 96.0],
-    ["M9", 53.08, 134.0], ["M9", 53.08, 140.0], ["M9", 53.08, 146.0],
-    ["M9", 53.08, 184.0], ["M9", 53.08, 190.0], ["M9", 53.08, 196.0],
-    ["M9", 103.08, 34.0], ["M9", 103.08, 40.0], ["M9", 103.08, 46.0],
-    ["M9", 103.08, 84.0], ["M9", 103.08, 90.0], ["M9", 103.08, 96.0],
-    ["M9", 103.08, 134.0], ["M9", 103.08, 140.0], ["M9", 103.08, 146.0],
-    ["M9", 103.08, 184.0], ["M9", 103.08, 190.0], ["M9", 103.08, 196.0],
-    ["M9", 153.08, 34.0], ["M9", 153.08, 40.0], ["M9", 153.08, 46.0],
-    ["M9", 153.08, 84.0], ["M9", 153.08, 90.0], ["M9", 153.08, 96.0],
-    ["M9", 153.08, 134.0], ["M9", 153.08, 140.0], ["M9", 153.08, 146.0],
-    ["M9", 153.08, 184.0], ["M9", 153.08, 190.0], ["M9", 153.08, 196.0],
-    ["M9", 203.08, 34.0], ["M9", 203.08, 40.0], ["M9", 203.08, 46.0],
-    ["M9", 203.08, 84.0], ["M9", 203.08, 90.0], ["M9", 203.08, 96.0],
-    ["M9", 203.08, 134.0], ["M9", 203.08, 140.0], ["M9", 203.08, 146.0],
-    ["M9", 203.08, 184.0], ["M9", 203.08, 190.0], ["M9", 203.08, 196.0],
-    ["M9", 253.08, 34.0], ["M9", 253.08, 40.0], ["M9", 253.08, 46.0],
-    ["M9", 253.08, 84.0], ["M9", 253.08, 90.0], ["M9", 253.08, 96.0],
-    ["M9", 253.08, 134.0], ["M9", 253.08, 140.0], ["M9", 253.08, 146.0],
-    ["M9", 253.08, 184.0], ["M9", 253.08, 190.0], ["M9", 253.08, 196.0],
-]
-
 [[allow]]
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
