@@ -6,7 +6,8 @@
 // byte, I low byte, Q high byte, Q low byte). A sample that finds the FIFO empty goes
 // out as zero and sets the sticky underflow flag. Each output leaves through a
 // falling-edge flop (shown while dac_clk is high), a rising-edge flop (shown while it
-// is low) and a felg_ddr_out selected by the dac_clk pin ahead of the scan mux.
+// is low) and the output stage of its antenna, selected by the dac_clk pin ahead of
+// the scan mux.
 module felg_dac (
   input logic core_clk,
   input logic core_rst,
@@ -150,7 +151,7 @@ module felg_dac (
   end
 
   // The forwarded clocks keep a launch pair of their own, the rising flop always low,
-  // so that they leave through the same flops and mux as their lanes.
+  // so that they leave through the same flops and mux cells as their lanes.
   always_ff @(posedge dac_clk) begin
     fwd_rise_q <= 2'b00;
   end
@@ -159,145 +160,23 @@ module felg_dac (
     fwd_fall_q <= {2{fwd_run_q}};
   end
 
-  // Output muxes
-  felg_ddr_out u_out_lane0_0 (
+  // Output stages, one per antenna, the forwarded clock in the top bit
+  felg_ddr_out #(
+    .WIDTH(10)
+  ) u_out0 (
     .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[0]),
-    .d_fall(lane0_fall_q[0]),
-    .q(dac0_lane[0])
+    .d_rise({fwd_rise_q[0], frame_rise_q[0], lane0_rise_q}),
+    .d_fall({fwd_fall_q[0], frame_fall_q[0], lane0_fall_q}),
+    .q({fwd_clk[0], dac0_frame, dac0_lane})
   );
 
-  felg_ddr_out u_out_lane0_1 (
+  felg_ddr_out #(
+    .WIDTH(10)
+  ) u_out1 (
     .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[1]),
-    .d_fall(lane0_fall_q[1]),
-    .q(dac0_lane[1])
-  );
-
-  felg_ddr_out u_out_lane0_2 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[2]),
-    .d_fall(lane0_fall_q[2]),
-    .q(dac0_lane[2])
-  );
-
-  felg_ddr_out u_out_lane0_3 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[3]),
-    .d_fall(lane0_fall_q[3]),
-    .q(dac0_lane[3])
-  );
-
-  felg_ddr_out u_out_lane0_4 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[4]),
-    .d_fall(lane0_fall_q[4]),
-    .q(dac0_lane[4])
-  );
-
-  felg_ddr_out u_out_lane0_5 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[5]),
-    .d_fall(lane0_fall_q[5]),
-    .q(dac0_lane[5])
-  );
-
-  felg_ddr_out u_out_lane0_6 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[6]),
-    .d_fall(lane0_fall_q[6]),
-    .q(dac0_lane[6])
-  );
-
-  felg_ddr_out u_out_lane0_7 (
-    .sel(dac_clk_pin),
-    .d_rise(lane0_rise_q[7]),
-    .d_fall(lane0_fall_q[7]),
-    .q(dac0_lane[7])
-  );
-
-  felg_ddr_out u_out_lane1_0 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[0]),
-    .d_fall(lane1_fall_q[0]),
-    .q(dac1_lane[0])
-  );
-
-  felg_ddr_out u_out_lane1_1 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[1]),
-    .d_fall(lane1_fall_q[1]),
-    .q(dac1_lane[1])
-  );
-
-  felg_ddr_out u_out_lane1_2 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[2]),
-    .d_fall(lane1_fall_q[2]),
-    .q(dac1_lane[2])
-  );
-
-  felg_ddr_out u_out_lane1_3 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[3]),
-    .d_fall(lane1_fall_q[3]),
-    .q(dac1_lane[3])
-  );
-
-  felg_ddr_out u_out_lane1_4 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[4]),
-    .d_fall(lane1_fall_q[4]),
-    .q(dac1_lane[4])
-  );
-
-  felg_ddr_out u_out_lane1_5 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[5]),
-    .d_fall(lane1_fall_q[5]),
-    .q(dac1_lane[5])
-  );
-
-  felg_ddr_out u_out_lane1_6 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[6]),
-    .d_fall(lane1_fall_q[6]),
-    .q(dac1_lane[6])
-  );
-
-  felg_ddr_out u_out_lane1_7 (
-    .sel(dac_clk_pin),
-    .d_rise(lane1_rise_q[7]),
-    .d_fall(lane1_fall_q[7]),
-    .q(dac1_lane[7])
-  );
-
-  felg_ddr_out u_out_frame0 (
-    .sel(dac_clk_pin),
-    .d_rise(frame_rise_q[0]),
-    .d_fall(frame_fall_q[0]),
-    .q(dac0_frame)
-  );
-
-  felg_ddr_out u_out_frame1 (
-    .sel(dac_clk_pin),
-    .d_rise(frame_rise_q[1]),
-    .d_fall(frame_fall_q[1]),
-    .q(dac1_frame)
-  );
-
-  felg_ddr_out u_out_fwd0 (
-    .sel(dac_clk_pin),
-    .d_rise(fwd_rise_q[0]),
-    .d_fall(fwd_fall_q[0]),
-    .q(fwd_clk[0])
-  );
-
-  felg_ddr_out u_out_fwd1 (
-    .sel(dac_clk_pin),
-    .d_rise(fwd_rise_q[1]),
-    .d_fall(fwd_fall_q[1]),
-    .q(fwd_clk[1])
+    .d_rise({fwd_rise_q[1], frame_rise_q[1], lane1_rise_q}),
+    .d_fall({fwd_fall_q[1], frame_fall_q[1], lane1_fall_q}),
+    .q({fwd_clk[1], dac1_frame, dac1_lane})
   );
 
 endmodule
