@@ -17,10 +17,10 @@ its mux, while a lane that falls at a rising edge goes through the select
 inverter and the slow falling output of the AO222. We rebuilt the output
 stage three ways in a small layout of its own and timed each at both
 corners. NAND2-NAND2 muxes with their select phases made once per antenna
-came out best, and the RTL now uses them. On the routed block this takes
-the worst SS setup slack from -54.6 to -6.5 ps, but neither corner closes.
-FF misses by a few tenths of a picosecond and SS by about 9 ps on each side,
-for a reason that no choice of cells removes (see below).
+came out best, and the RTL now uses them. On the routed block the worst SS
+slacks go from -54.6 and -16.6 ps to -8.2 and -10.1 ps, and FF comes to the
+edge of its window. SS still misses by about 9 ps on each side, for a
+reason that no choice of cells removes (see below).
 
 Test layout
 -----------
@@ -194,35 +194,49 @@ into the select path at the first NAND2::
 
 The recipe now also places each output's two launch flops and the
 inverters that make Q from their QN in the row below its mux, which brought
-the 18 lanes of each corner within a picosecond of each other. The block's lane
-report on the routed database, 71 um of forwarded clock wire:
+the 18 lanes of each corner within a picosecond of each other. The block's
+lane report on the routed database:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - AO222x2 stage (latest route of the block)
-     - NAND2 stage, launch flops where placed
-     - NAND2 stage, launch flops beside the muxes
+     - NAND2 stage, 71 um, launch flops where placed
+     - NAND2 stage, 71 um, launch flops beside the muxes
+     - NAND2 stage, 65 um, launch flops beside the muxes
    * - worst setup, hold at SS (ps)
      - -54.6, -16.6
      - -12.6, -14.2
      - -6.5, -12.1
+     - -8.2, -10.1
    * - worst setup, hold at FF (ps)
      - -27.1, +4.1
      - +1.2, -2.3
      - +1.9, -2.1
+     - +0.2, -0.0
+   * - lanes outside the window, SS and FF
+     - 18, 18
+     - 18, 18
+     - 18, 18
+     - 18, 1
    * - forwarded clock at its pin, SS rise and fall (ps)
      - 126.6, 145.6
      - 124.7, 122.2
      - 121.5, 122.1
+     - 119.6, 120.2
    * - forwarded clock duty cycle, SS
      - 50.9%
      - 49.9%
      - 50.0%
+     - 50.0%
 
-The rising and falling edges of the forwarded clock now leave within a
-picosecond of each other. The rest of the block's timing and routing
+The block wants a little less wire than the test layout. With 65 um, 17 of
+the 18 lanes meet the window at FF and the last one misses its hold by less
+than 0.05 ps (dac1_lane[4]).
+
+The rising and falling edges of the forwarded clock now leave within two
+picoseconds of each other. The rest of the block's timing and routing
 figures came out as in its own latest route, with its one core_clk hold
 miss at FF, no overflow and no DRC marker.
 
@@ -277,12 +291,11 @@ block's placed netlist equal to the new RTL.
 Open
 ----
 
-The lanes miss their window on the routed block at both corners: SS by
-6.5 ps of setup and 12.1 ps of hold, FF by 2.1 ps of hold with 1.9 ps of
-setup to spare. A shorter forwarded clock wire moves setup and hold by the
-same amount, so the best the wire can give is about -9 ps each side at SS
-and -0.1 ps each side at FF. This stays open with its cause, the
-early-to-late spread of the path from the dac_clk pin at SS. The block's
-constraints, the lane scripts and the clock tree stage still name the AO222
-and have to follow the RTL before the flow runs again. The sign-off command
-was not run on the new layout.
+With 65 um of forwarded clock wire the routed block misses the window at SS
+by 8.2 ps of setup and 10.1 ps of hold on every lane, and meets it at FF
+with no margin on either side. The wire only moves setup and hold against
+each other, so this stays open with its cause, the early-to-late spread of
+the path from the dac_clk pin at SS. The block's constraints, the lane
+scripts and the clock tree stage still name the AO222 and have to follow
+the RTL before the flow runs again. The sign-off command was not run on the
+new layout.

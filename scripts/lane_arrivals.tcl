@@ -7,13 +7,15 @@ source [file join [file dirname [info script]] timing_session.tcl]
 # select pins count. The arcs from the launch flops through the data pins are
 # cut for this session, or the late arrival would be the flop path, which
 # settles the level before the edge and does not place the edge.
-set muxes [get_cells -hier *u_mux -filter "ref_name =~ AO222x2_ASAP7_75t_*"]
+set muxes [get_cells -hier *u_mux -filter "ref_name =~ NAND2x1_ASAP7_75t_*"]
 if {[llength $muxes] != 20} {
     error "expected 20 DDR output muxes, found [llength $muxes]"
 }
-foreach pin {A1 B1 C1 C2} {
-    set_disable_timing -from $pin -to Y $muxes
+set data_gates [get_cells -hier {*u_nand_fall *u_nand_rise} -filter "ref_name =~ NAND2x1_ASAP7_75t_*"]
+if {[llength $data_gates] != 40} {
+    error "expected 40 DDR data gates, found [llength $data_gates]"
 }
+set_disable_timing -from B -to Y $data_gates
 
 proc edge_times {arrivals key} {
     if {![dict exists $arrivals $key]} {
