@@ -77,12 +77,12 @@ foreach antenna {0 1} {
     set_output_delay -clock fwd_clk$antenna -min 50 -clock_fall -add_delay $lanes($antenna)
 }
 
-# The output muxes take dac_clk on their selects straight from the port, so a
+# The select phases of each antenna take dac_clk straight from the port, so a
 # lane edge is launched by the same dac_clk edge that makes the forwarded clock
 # edge. Compare the two on that edge (setup 0, hold -1). Paths from the launch
 # flops through the mux data pins keep the default half-cycle checks, which
 # hold the flop data steady while the select reads it.
-set ddr_selects [get_pins -of_objects [get_cells -hier *u_mux -filter "ref_name =~ AO222x2_ASAP7_75t_*"] -filter "name == A2 || name == B2"]
+set ddr_selects [get_pins -of_objects [get_cells -hier *u_select_*] -filter "direction == output"]
 foreach antenna {0 1} {
     set_multicycle_path 0 -setup -rise_from [get_clocks dac_clk] -through $ddr_selects -rise_to [get_clocks fwd_clk$antenna]
     set_multicycle_path 0 -setup -fall_from [get_clocks dac_clk] -through $ddr_selects -fall_to [get_clocks fwd_clk$antenna]

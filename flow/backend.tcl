@@ -255,10 +255,15 @@ proc extract_own {} {
     read_spef $::env(STAGE_DIR)/$::env(DESIGN_TOP).spef
 }
 
+# Limit misses
+# The scan ports are counted with their case analysis lifted, because the
+# timer gives a constant net no slew. The constraints are read again after.
 proc limit_violations {} {
+    unset_case_analysis [get_ports {scan_en scan_in[*]}]
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
     }
+    read_constraints_after_tree
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
 

@@ -31,18 +31,21 @@ export SRAM_CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASA
 
 # Converter outputs
 # CONVERTER_MASTERS gives the master of each cell of felg_ddr_out by its
-# leaf name, the same for all 20 outputs, and CONVERTER_BUFFER follows them
-# at each port. SELECT_BUFFER drives the select pins of the stages from the
-# dac_clk pin; left empty, they take the port net itself.
+# leaf name, the same for all 20 outputs and both antennas' select phases.
+# CONVERTER_BUFFER follows each output at its port, and DAC_TREE_BUFFER
+# takes the launch flops' tree off the dac_clk port net. SELECT_BUFFER must
+# stay empty, because the select phases take dac_clk straight from its pin.
 # FORWARDED_CLOCK_WIRE is the least length in um of each forwarded clock's
 # port net, which the router draws out with turns of wire on
-# CONVERTER_LAYERS.
-export CONVERTER_MASTERS = u_mux AO222x2_ASAP7_75t_L u_inv INVx2_ASAP7_75t_L
-export CONVERTER_BUFFER = BUFx6f_ASAP7_75t_L
-export SELECT_BUFFER = BUFx12f_ASAP7_75t_L
-export DAC_TREE_BUFFER = BUFx12f_ASAP7_75t_SL
+# CONVERTER_LAYERS. It is set from the routed lane report so that the
+# window is centred at FF.
+export CONVERTER_MASTERS = u_select_p BUFx6f_ASAP7_75t_SL u_select_n INVx3_ASAP7_75t_SL \
+	u_nand_fall NAND2x1_ASAP7_75t_SL u_nand_rise NAND2x1_ASAP7_75t_SL u_mux NAND2x1_ASAP7_75t_SL
+export CONVERTER_BUFFER = BUFx4f_ASAP7_75t_SL
+export SELECT_BUFFER =
+export DAC_TREE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CONVERTER_LAYERS = M2-M3
-export FORWARDED_CLOCK_WIRE = 40
+export FORWARDED_CLOCK_WIRE = 65
 
 # Repair after the tree, both corners loaded
 export SETUP_SLACK_MARGIN = 0
@@ -62,6 +65,10 @@ export DETAILED_ROUTE_ITERATIONS = 64
 # for the same routed database, else the stage extracts its own.
 export ECO_SPEF_SLOW ?=
 export ECO_SPEF_FAST ?=
+# ECO_SLEW_MARGIN is the share of each slew limit in percent that the ECO
+# repair keeps in hand. Without it an SE pin of the scan enable's tree
+# came out at 319.5 ps against the 320 ps limit.
+export ECO_SLEW_MARGIN = 5
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN = 5
 export ECO_HOLD_CELL = BUFx12f_ASAP7_75t_SL

@@ -18,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set die [$block getDieArea]
 
+# Converter outputs
+source $flow_dir/lanes_place.tcl
+
 # Free sites
 # Taps and endcaps are fixed in the rows. A cell that is placed by hand
 # slides west until it clears them and the cells placed before it.
@@ -73,29 +76,6 @@ proc odb_inst {cell} {
     return [$::block findInst [get_full_name $cell]]
 }
 
-proc pin_y {bterm} {
-    set box [$bterm getBBox]
-    return [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-# Converter outputs
-# Each of the 20 converter ports leaves through an output stage of
-# felg_ddr_out, some of whose cells take dac_clk straight from the port. A
-# stage is known by the instance name that its cells share, and its cell
-# that drives a port by tracing back from the port past the buffers that
-# placement may have added. An output's own cells are those that share the
-# name of that cell up to its last dot, where the stage builds one group of
-# cells for each output. The stage's other cells, such as select phases
-# made once for several outputs, are shared.
-proc parent_name {name} {
-    return [string range $name 0 [expr {[string last . $name] - 1}]]
-}
-
-proc leaf_name {inst} {
-    set name [$inst getName]
-    return [string range $name [expr {[string last . $name] + 1}] end]
-}
-
 proc net_driver {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
@@ -109,226 +89,6 @@ proc is_repeater {inst} {
     set cell [get_lib_cells -of_objects [get_cells [$inst getName]]]
     return [expr {[get_property $cell is_buffer] || [get_property $cell is_inverter]}]
 }
-
-proc by_name {insts} {
-    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts]
-}
-
-set select_net [$block findNet [get_full_name [get_nets -of_objects [get_ports dac_clk]]]]
-set roots {}
-foreach pin [$select_net getITerms] {
-    lappend roots [parent_name [[$pin getInst] getName]]
-}
-set roots [lsort -unique $roots]
-
-proc root_of {name} {
-    foreach root $::roots {
-        if {[string first "$root." $name] == 0} {
-            return $root
-        }
-    }
-    return ""
-}
-
-set outputs {}
-foreach port [get_ports {dac0_lane[*] dac0_frame dac1_lane[*] dac1_frame fwd_clk[*]}] {
-    set port_net [$block findNet [get_full_name [get_nets -of_objects $port]]]
-    set net $port_net
-    set chain {}
-    while {1} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            error "converter: [get_full_name $port] has no driver"
-        }
-        set inst [$driver getInst]
-        if {[root_of [$inst getName]] ne ""} {
-            break
-        }
-        if {![is_repeater $inst] || [llength [$net getITerms]] + [llength [$net getBTerms]] != 2} {
-            error "converter: [get_full_name $port] is driven through [$inst getName], which is in no output stage"
-        }
-        lappend chain $inst
-        set net [[$inst findITerm A] getNet]
-    }
-    lappend outputs [dict create port $port port_net $port_net out_inst $inst out_net $net chain $chain \
-        root [root_of [$inst getName]] group [parent_name [$inst getName]]]
-}
-if {[llength $outputs] != 20} {
-    error "converter: expected 20 outputs, found [llength $outputs]"
-}
-set roots [lsort -unique [lmap output $outputs {dict get $output root}]]
-
-set stage_cells [dict create]
-foreach inst [$block getInsts] {
-    set root [root_of [$inst getName]]
-    if {$root ne ""} {
-        dict lappend stage_cells $root $inst
-    }
-}
-set owned {}
-set output_cells {}
-foreach output $outputs {
-    dict with output {
-        set cells {}
-        foreach inst [dict get $stage_cells $root] {
-            if {$group eq $root || [string first "$group." [$inst getName]] == 0} {
-                lappend cells $inst
-            }
-        }
-    }
-    lappend owned {*}$cells
-    lappend output_cells $cells
-}
-set shared [dict create]
-foreach root $roots {
-    foreach inst [dict get $stage_cells $root] {
-        if {$inst ni $owned} {
-            dict lappend shared $root $inst
-        }
-    }
-}
-
-# Masters
-# Placement repair sizes the stages of the lanes but not those of the
-# forwarded clocks, so every cell takes one master for all outputs by its
-# leaf name: the one that CONVERTER_MASTERS names, else the one that all its
-# copies already share. A named master must have the same pins.
-set masters [dict create {*}$::env(CONVERTER_MASTERS)]
-set by_leaf [dict create]
-dict for {root insts} $stage_cells {
-    foreach inst $insts {
-        dict lappend by_leaf [leaf_name $inst] $inst
-    }
-}
-proc pin_names {master} {
-    return [lsort [lmap pin [$master getMTerms] {$pin getName}]]
-}
-dict for {leaf insts} $by_leaf {
-    if {[dict exists $masters $leaf]} {
-        set master [[ord::get_db] findMaster [dict get $masters $leaf]]
-        if {$master eq "NULL" || [pin_names $master] ne [pin_names [[lindex $insts 0] getMaster]]} {
-            error "converter: CONVERTER_MASTERS gives $leaf [dict get $masters $leaf], which does not fit [[[lindex $insts 0] getMaster] getName]"
-        }
-    } else {
-        set found [lsort -unique [lmap inst $insts {[$inst getMaster] getName}]]
-        if {[llength $found] != 1} {
-            error "converter: the copies of $leaf have masters [join $found {, }]; name one in CONVERTER_MASTERS"
-        }
-        set master [[ord::get_db] findMaster [lindex $found 0]]
-    }
-    foreach inst $insts {
-        if {[$inst getMaster] ne $master} {
-            $inst swapMaster $master
-        }
-    }
-}
-
-# Each output keeps its own cells and one port buffer, in one row beside its
-# pin: the buffer against the core edge, the cell that drives it west of it
-# and the output's other cells after that. The shared cells of a stage take
-# the row above the middle one of its outputs.
-set converter_cells {}
-set converter_nets {}
-set index 0
-foreach output $outputs cells $output_cells {
-    dict with output {
-        foreach inst $chain {
-            set inner [[$inst findITerm A] getNet]
-            odb::dbInst_destroy $inst
-            if {$inner ne $out_net} {
-                odb::dbNet_destroy $inner
-            }
-        }
-        if {$out_net eq $port_net} {
-            set out_net [odb::dbNet_create $block converter_$index]
-            [net_driver $port_net] connect $out_net
-        }
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CONVERTER_BUFFER)] converter_buffer_$index]
-        [$buffer findITerm A] connect $out_net
-        [$buffer findITerm Y] connect $port_net
-        incr index
-
-        set y [pin_y [$block findBTerm [get_full_name $port]]]
-        set x [place_west_of $buffer [$core xMax] $y]
-        set x [place_west_of $out_inst $x $y]
-        foreach inst [by_name $cells] {
-            if {$inst ne $out_inst} {
-                set x [place_west_of $inst $x $y]
-            }
-        }
-        lappend converter_cells {*}[lmap inst [concat $cells [list $buffer]] {get_cells [$inst getName]}]
-        lappend converter_nets [get_nets [$out_net getName]] [get_nets [$port_net getName]]
-    }
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-dict for {root insts} $shared {
-    set ys [lsort -integer [lmap output $outputs {
-        expr {[dict get $output root] eq $root ? [pin_y [$block findBTerm [get_full_name [dict get $output port]]]] : [continue]}
-    }]]
-    set y [expr {[lindex $ys [expr {[llength $ys] / 2}]] + $row_height}]
-    set x [$core xMax]
-    foreach inst [by_name $insts] {
-        set x [place_west_of $inst $x $y]
-        lappend converter_cells [get_cells [$inst getName]]
-    }
-}
-
-# Select and clock nets of the stages: the nets that the stage cells on the
-# port net drive, which the tree builder must leave alone
-set select_pins {}
-set phase_nets {}
-foreach pin [$select_net getITerms] {
-    set inst [$pin getInst]
-    if {[$pin isInputSignal] && [root_of [$inst getName]] in $roots} {
-        lappend select_pins [get_pins [$inst getName]/[[$pin getMTerm] getName]]
-        foreach out [$inst getITerms] {
-            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                lappend phase_nets [get_nets [[$out getNet] getName]]
-            }
-        }
-    }
-}
-puts "converter: 20 outputs placed beside their pins, [llength $select_pins] select pins"
-
-# dac_clk branches
-# Where SELECT_BUFFER is given, the select pins hang on one buffer at the
-# dac_clk pin, in the middle of the outputs, so that every stage sees the
-# same select edge within a picosecond. A buffer there also feeds the rest
-# of the port's loads, the scan mux of the launch flops' tree. The tree
-# builder leaves the port net and the select branch alone.
-set skipped [list [get_nets -of_objects [get_ports dac_clk]]]
-set select_cells {}
-if {$::env(SELECT_BUFFER) ne ""} {
-    set select_buffer [insert_buffer -buffer_cell $::env(SELECT_BUFFER) -load_pins $select_pins \
-        -buffer_name dac_select_buffer -net_name dac_select]
-    set select_branch [get_nets -of_objects [get_pins -of_objects $select_buffer -filter "direction == output"]]
-    lappend skipped $select_branch
-    lappend select_cells $select_buffer $select_branch
-    set select_pins [get_pins -of_objects $select_buffer -filter "direction == input"]
-}
-set select_names [lmap pin $select_pins {get_full_name $pin}]
-set tree_pins {}
-foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports dac_clk]] -filter "direction == input"] {
-    if {[get_full_name $pin] ni $select_names} {
-        lappend tree_pins $pin
-    }
-}
-set tree_buffer [insert_buffer -buffer_cell $::env(DAC_TREE_BUFFER) -load_pins $tree_pins \
-    -buffer_name dac_tree_buffer -net_name dac_tree]
-set y [pin_y [$block findBTerm dac_clk]]
-set x [$core xMax]
-if {$::env(SELECT_BUFFER) ne ""} {
-    set x [place_west_of [odb_inst $select_buffer] $x $y]
-}
-place_west_of [odb_inst $tree_buffer] $x $y
-lappend skipped {*}$phase_nets
-set_dont_touch [concat $converter_cells $converter_nets $select_cells $phase_nets [list $tree_buffer]]
-
-# Forwarded clock delay
-# Each forwarded clock must reach its pin about 25 ps after its lanes at both
-# corners. The extra delay is wire on the port net, routed on the thin
-# layers, because a cell delay would shrink by half at the fast corner.
-hook converter_routing {*}[converter_nets]
 
 # Clock roots
 # core_clk climbs the south gap from its pin to its scan mux, the root of
@@ -391,7 +151,7 @@ foreach inst [$block getInsts] {
 # Trees
 set cts_options [list -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)]
-clock_tree_synthesis {*}$cts_options {*}[hook cts_arguments [lsort -unique $skipped]]
+clock_tree_synthesis {*}$cts_options {*}[hook cts_arguments $lanes_skip_nets]
 estimate_parasitics -placement
 
 # SRAMs on the tree

@@ -33,8 +33,15 @@ remove_fillers
 set signatures [net_signatures]
 set locked [lock_placed]
 global_route -start_incremental
+
+# Both modes hold scan_en and scan_in by case analysis, which leaves their
+# nets without slews, so repair_design would pass over the scan enable's
+# tree. The case analysis is lifted on them for this repair and comes back
+# with the constraints.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+read_constraints_after_tree
 set_lanes_aside
-repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 

@@ -261,6 +261,11 @@ proc row_near {y orient {offset 0}} {
 # that. Its launch cells take the row below, from the east end. All 20 then
 # have the same cells on the same sites, and only the jog from the buffer to
 # the pin differs, by less than a row.
+#
+# A forwarded clock's launch cells start below the west end of its own cells
+# instead, to leave M2 and M3 free beside its pin for the turns of its wire.
+# With them at the east end, the router could draw fwd_clk[0] out to about
+# 35 um at most.
 set output_west {}
 foreach port_name [dict keys $output_cells] {
     set row [row_near [port_pin_y $port_name] R0]
@@ -271,6 +276,9 @@ foreach port_name [dict keys $output_cells] {
     dict set output_west $port_name $east
     set row [row_near [port_pin_y $port_name] R0 -1]
     set east [$core xMax]
+    if {[string match fwd_clk* $port_name]} {
+        set east [dict get $output_west $port_name]
+    }
     foreach inst [dict get $launch_cells $port_name] {
         set east [place_west $inst $row $east]
     }

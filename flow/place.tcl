@@ -40,6 +40,25 @@ check_constrained
 # be told to buffer it.
 estimate_parasitics -placement
 buffer_ports
+
+# buffer_ports leaves out the inputs that the functional constraints hold
+# constant, so each scan input that meets logic gets its buffer here.
+set input_count 0
+foreach port [get_ports {scan_mode scan_en scan_in[*]}] {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    set bare [llength $loads]
+    foreach pin $loads {
+        set lib_cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+        if {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+            incr bare -1
+        }
+    }
+    if {$bare > 0} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -buffer_name scan_input -net_name scan_input
+        incr input_count
+    }
+}
+puts "place: $input_count scan inputs buffered"
 repair_design -case_ports
 repair_timing -setup
 

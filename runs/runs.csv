@@ -33,3 +33,11 @@ cts-890147f402,cts,68001,29540,56.0,10.2,0.0,-31.8,,,3871 hold cells; core_clk i
 route-12531d88a6,route,68682,29594,56.1,18.1,0.0,-56.0,0,0,0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
 eco-54e3bd8863,eco,68848,29608,56.1,18.1,0.0,7.2,,0,ECO round: setup 18.1 to 18.1 ps  hold -56.0 to 7.2 ps  limit violations 0 to 0  195 nets changed  11 hold cells on 1 ends; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
 final-32804598b6,final,68848,29608,56.1,18.1,0.0,7.2,,0,database and DEF for sign-off; core_clk insertion 279.9/186.0 ps; skew 67.0/47.7 ps; SRAM lead 41.5 to 49.5/28.0 to 35.2 ps (SS/FF)
+cts-618093338d,cts,66888,29438,55.8,8.5,0.0,-33.7,,,NAND2 output stage and M7 grid; 71 um forwarded clock wire (fwd_clk[0] got none); 3620 hold cells; core_clk insertion 300.5/207.0 ps; skew 65.4/52.6 ps; SRAM lead 40.7 to 55.1/24.5 to 39.6 ps (SS/FF)
+route-35daae4e13,route,67634,29505,56.0,13.4,0.0,-61.9,0,0,NAND2 output stage and M7 grid; 71 um forwarded clock wire (fwd_clk[0] got none); 0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 273.5/182.7 ps; skew 64.9/41.8 ps; SRAM lead 40.5 to 54.8/27.3 to 34.6 ps (SS/FF)
+eco-33ab649f04,eco,68002,29533,56.0,11.3,0.0,12.9,,0,NAND2 output stage and M7 grid; 71 um forwarded clock wire (fwd_clk[0] got none); ECO round: setup 13.4 to 11.3 ps  hold -61.9 to 12.9 ps  limit violations 0 to 0  326 nets changed  10 hold cells on 1 ends; core_clk insertion 273.5/182.7 ps; skew 64.6/41.8 ps; SRAM lead 40.5 to 54.8/27.3 to 34.6 ps (SS/FF)
+final-816291d10a,final,68002,29533,56.0,11.3,0.0,12.9,,0,NAND2 output stage and M7 grid; 71 um forwarded clock wire (fwd_clk[0] got none); database and DEF for sign-off; core_clk insertion 273.5/182.7 ps; skew 64.6/41.8 ps; SRAM lead 40.5 to 54.8/27.3 to 34.6 ps (SS/FF)
+cts-61d0aa5fe4,cts,66893,29438,55.8,8.5,0.0,-33.7,,,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; 3628 hold cells; core_clk insertion 300.5/207.0 ps; skew 65.3/52.6 ps; SRAM lead 40.7 to 55.0/24.5 to 39.6 ps (SS/FF)
+route-6cb728aeeb,route,67707,29502,56.0,9.1,0.0,-61.8,0,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; 0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 274.1/183.0 ps; skew 65.5/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
+eco-ffe9eada8b,eco,68025,29527,56.0,9.4,0.0,11.6,,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; ECO round: setup 9.1 to 9.4 ps  hold -61.8 to 11.6 ps  limit violations 0 to 0  316 nets changed  10 hold cells on 1 ends; core_clk insertion 274.1/183.0 ps; skew 65.3/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
+final-ea6d936a24,final,68025,29527,56.0,9.4,0.0,11.6,,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; database and DEF for sign-off; core_clk insertion 274.1/183.0 ps; skew 65.3/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
