@@ -510,3 +510,31 @@ With ``NUM_SLOTS`` = 4, slot 3 takes the south-east quadrant. The outline
 then comes to 300.5 x 231.1 um with a 61 um band, and the twiddle RAM moves
 into the band, 24 um east of the centre at mid-height. A four-slot die with a
 band under 50 um would put it in the east column at mid-height.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6e1ec6d``, the converter output stage being the
+last change. A later RTL change needs a reason from a report, a review or a
+failing test. At freeze the placed design holds 11,295 um² of standard cells,
+208 um² of taps and 17,460 um² of macros (``make check-utilization`` on the
+placement of the final build). At 54% utilization in a die 1.3 wide to 1
+high this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - core area
+     - 53,609 um²
+   * - die width
+     - 266.5 um
+   * - die height
+     - 204.9 um
+   * - die area (die_area_um2)
+     - 54,623 um²
+
+The layout in use is 264.3 x 203.3 um, sized from the synthesized area
+before freeze, which puts the placed design at 54.9%. We keep it, because the
+difference is under one point of utilization.
