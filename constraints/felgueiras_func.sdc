@@ -81,7 +81,9 @@ foreach antenna {0 1} {
 # lane edge is launched by the same dac_clk edge that makes the forwarded clock
 # edge. Compare the two on that edge (setup 0, hold -1). Paths from the launch
 # flops through the mux data pins keep the default half-cycle checks, which
-# hold the flop data steady while the select reads it.
+# hold the flop data steady while the select reads it. The testbench's lane
+# receiver checks at every dac_clk edge that both forwarded clocks follow it
+# and that each lane and frame bit changes with that same edge.
 set ddr_selects [get_pins -of_objects [get_cells -hier *u_select_*] -filter "direction == output"]
 foreach antenna {0 1} {
     set_multicycle_path 0 -setup -rise_from [get_clocks dac_clk] -through $ddr_selects -rise_to [get_clocks fwd_clk$antenna]
