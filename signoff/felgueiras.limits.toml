@@ -77,6 +77,20 @@ against = "pin"
 both_edges = true
 load_ff = 10
 
+# Forwarded clocks, the converter's load
+[[timing.port]]
+name = "fwd_clk*"
+modes = ["func"]
+load_ff = 10
+
+# Scan outputs in functional mode: no receiver, timed against the clock of each chain's last flop at the pin
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.0]
+against = "pin"
+load_ff = 10
+
 # Every port in scan shift
 [[timing.port]]
 name = "*"
@@ -90,3 +104,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# Outline at RTL freeze: 54% utilization of the frozen placed areas, 1.3 wide to 1 high
+[[goal]]
+figure = "die_area_um2"
+max = 54623
