@@ -15,7 +15,9 @@ proc hook_cts_arguments {skipped_nets} {
 # wire alone.
 proc hook_converter_routing {port_nets forwarded_nets} {
     set_net_routing -layers $::env(CONVERTER_LAYERS) [get_nets $port_nets]
-    set_net_routing -min_length $::env(FORWARDED_CLOCK_WIRE) [get_nets $forwarded_nets]
+    foreach net $forwarded_nets length $::env(FORWARDED_CLOCK_WIRE) {
+        set_net_routing -layers $::env(FORWARDED_CLOCK_LAYERS) -min_length $length [get_nets $net]
+    }
 }
 
 # Hold chains of the ECO stage

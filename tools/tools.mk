@@ -1,7 +1,7 @@
 # Tool command lines and the steps that hold them; the rest of the build
 # names no tool
 
-TOOL_THREADS ?= 6
+TOOL_THREADS ?= 8
 
 # Synthesis
 SYNTH_SCRIPT = tools/synth.tcl
