@@ -85,8 +85,8 @@ proc read_constraints_after_tree {} {
 # Converter port nets: all twenty, then the two forwarded clocks' alone
 proc converter_nets {} {
     set lanes [get_nets -of_objects [get_ports {dac0_lane[*] dac0_frame dac1_lane[*] dac1_frame fwd_clk[*]}]]
-    set forwarded [get_nets -of_objects [get_ports {fwd_clk[*]}]]
-    return [list [lmap net $lanes {get_full_name $net}] [lmap net $forwarded {get_full_name $net}]]
+    set forwarded [lmap antenna {0 1} {get_full_name [get_nets -of_objects [get_ports fwd_clk\[$antenna\]]]}]
+    return [list [lmap net $lanes {get_full_name $net}] $forwarded]
 }
 
 # Lanes set aside
@@ -565,4 +565,107 @@ proc append_run {values} {
     set out [open $file a]
     puts $out [join $row ,]
     close $out
+}
+
+# Hold repair
+# Functional ends are repaired to hold_margin first, with the hold checks of
+# the scan inputs taken off, since holding scan_en low leaves those checks
+# in place. A scan link then needs only scan_margin, because the shift ECO
+# repairs the links again on routed wires. With one margin for both, nine
+# tenths of the hold cells went on scan links.
+proc repair_hold {hold_margin scan_margin} {
+    set links [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "lib_pin_name == SI"]
+    if {![llength $links]} {
+        error "hold: no scan inputs found"
+    }
+    set_false_path -hold -to $links
+    repair_timing -hold -hold_margin $hold_margin
+    read_constraints_after_tree
+    set_lanes_aside
+    repair_timing -hold -hold_margin $scan_margin
+}
+
+# Hold cells by the end that they pad: each new cell is followed forward,
+# through other new cells and up to four levels of logic, to the first
+# register, SRAM or port.
+proc hold_cell_classes {existing} {
+    set classes [dict create scan_link 0 register 0 bank_input 0 port 0 logic 0]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[dict exists $existing [$inst getName]]} {
+            continue
+        }
+        set class logic
+        set frontier [list [list $inst 0]]
+        set seen [dict create]
+        while {[llength $frontier] && $class eq "logic"} {
+            lassign [lindex $frontier 0] current depth
+            set frontier [lrange $frontier 1 end]
+            foreach pin [$current getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                    continue
+                }
+                if {[llength [[$pin getNet] getBTerms]]} {
+                    set class port
+                }
+                foreach load [[$pin getNet] getITerms] {
+                    set sink [$load getInst]
+                    if {[$load isOutputSignal] || [dict exists $seen [$sink getName]]} {
+                        continue
+                    }
+                    dict set seen [$sink getName] 1
+                    if {![dict exists $existing [$sink getName]]} {
+                        lappend frontier [list $sink $depth]
+                    } elseif {[[$sink getMaster] isBlock]} {
+                        set class bank_input
+                    } elseif {[get_property [sta::db_to_sta_inst $sink] is_sequential]} {
+                        set class [expr {[[$load getMTerm] getName] eq "SI" ? "scan_link" : "register"}]
+                    } elseif {$depth < 4} {
+                        lappend frontier [list $sink [expr {$depth + 1}]]
+                    }
+                }
+            }
+        }
+        dict incr classes $class
+    }
+    return $classes
+}
+
+# Drawn length in um of each forwarded clock's port net against its least
+# length in FORWARDED_CLOCK_WIRE. The router only warns where it falls
+# short, so a shortfall stops the stage.
+proc forwarded_wire_lengths {} {
+    set block [ord::get_db_block]
+    set lengths {}
+    foreach antenna {0 1} least $::env(FORWARDED_CLOCK_WIRE) {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_ports fwd_clk\[$antenna\]]]]]
+        set wire [$net getWire]
+        set drawn [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+        if {$drawn < $least - $::env(FORWARDED_CLOCK_WIRE_TOLERANCE)} {
+            error [format "route: fwd_clk\[%d\] has %.2f um of wire, less than its %s um" $antenna $drawn $least]
+        }
+        lappend lengths [format %.2f $drawn]
+    }
+    return $lengths
+}
+
+# Worst setup and hold slack of one antenna's lanes on the paths through
+# the mux selects, in the one corner loaded
+proc lane_window {antenna} {
+    set selects {}
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports dac_clk]] -filter "direction == input"] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[string match *u_select_* $cell]} {
+            set branch [get_nets -of_objects [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+            lappend selects {*}[get_pins -of_objects $branch -filter "direction == input"]
+        }
+    }
+    set ports [get_ports [list dac${antenna}_lane* dac${antenna}_frame]]
+    set late [find_timing_paths -through $selects -to $ports -path_delay max -group_path_count 100 -endpoint_path_count 4]
+    set early [find_timing_paths -through $selects -to $ports -path_delay min -group_path_count 100 -endpoint_path_count 4]
+    if {![llength $late] || ![llength $early]} {
+        error "lanes: the lanes of antenna $antenna are not timed through their selects"
+    }
+    return [list [tcl::mathfunc::min {*}[lmap path $late {get_property $path slack}]] \
+        [tcl::mathfunc::min {*}[lmap path $early {get_property $path slack}]]]
 }

@@ -35,21 +35,37 @@ export SRAM_CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASA
 # CONVERTER_BUFFER follows each output at its port, and DAC_TREE_BUFFER
 # takes the launch flops' tree off the dac_clk port net. SELECT_BUFFER must
 # stay empty, because the select phases take dac_clk straight from its pin.
-# FORWARDED_CLOCK_WIRE is the least length in um of each forwarded clock's
-# port net, which the router draws out with turns of wire on
-# CONVERTER_LAYERS. It is set from the routed lane report so that the
-# window is centred at FF.
+# FORWARDED_CLOCK_WIRE is the least length in um of the port net of
+# fwd_clk[0] and of fwd_clk[1], which the router draws out with turns of
+# wire on FORWARDED_CLOCK_LAYERS. The upper layers carry three fifths of the
+# delay per um, so the wire stays on M2 and M3. The route stage stops where
+# a net is more than FORWARDED_CLOCK_WIRE_TOLERANCE short of it. The lane
+# trim stage then sets each length anew so that its antenna's window is
+# centred at FF.
 export CONVERTER_MASTERS = u_select_p BUFx6f_ASAP7_75t_SL u_select_n INVx3_ASAP7_75t_SL \
 	u_nand_fall NAND2x1_ASAP7_75t_SL u_nand_rise NAND2x1_ASAP7_75t_SL u_mux NAND2x1_ASAP7_75t_SL
 export CONVERTER_BUFFER = BUFx4f_ASAP7_75t_SL
 export SELECT_BUFFER =
 export DAC_TREE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CONVERTER_LAYERS = M2-M3
-export FORWARDED_CLOCK_WIRE = 65
+export FORWARDED_CLOCK_LAYERS = M2-M3
+export FORWARDED_BUFFER_SETBACK = 8
+export FORWARDED_CLOCK_WIRE = 70 70
+export FORWARDED_CLOCK_WIRE_TOLERANCE = 0.5
+
+# Lane trim
+# A round ends the stage when both antennas' windows at FF are centred to
+# TRIM_TOLERANCE ps. The first step takes TRIM_SENSITIVITY ps of clock delay
+# per um of wire, and no step exceeds TRIM_MAX_STEP um.
+export TRIM_ROUNDS = 4
+export TRIM_TOLERANCE = 0.25
+export TRIM_SENSITIVITY = 0.4
+export TRIM_MAX_STEP = 10
 
 # Repair after the tree, both corners loaded
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 15
+export SCAN_HOLD_SLACK_MARGIN = 3
 
 # Routing
 # Signal layers are MIN_ROUTING_LAYER to MAX_ROUTING_LAYER of the

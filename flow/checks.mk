@@ -7,7 +7,7 @@ SCAN_DIR = $(CHECKS_DIR)/scan
 # The routed layout and its parasitics, with one SPEF a corner; ASAP7 has a
 # single set of extraction rules, so both corners may be given the same one.
 CHECK_LAYOUT ?= $(FLOW_DIR)/final/$(DESIGN_TOP).def
-CHECK_SPEF_SS ?= $(FLOW_DIR)/final/$(DESIGN_TOP).spef
+CHECK_SPEF_SS ?= $(FLOW_DIR)/final/$(DESIGN_TOP).rcx.spef
 CHECK_SPEF_FF ?= $(CHECK_SPEF_SS)
 CHECK_PLACED ?= $(PLACE_DIR)/$(DESIGN_TOP).def
 LANE_TABLE ?= $(CHECKS_DIR)/lanes.rst

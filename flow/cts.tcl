@@ -274,6 +274,9 @@ foreach sram $sram_taps {
     set_dont_touch [get_cells [[dict get $sram buffer] getName]]
 }
 
+# Scan chains
+source $flow_dir/scan_restitch.tcl
+
 # Timing after the tree
 # The SDC is read again so that port budgets count from the built tree, then
 # both corners are repaired together, setup first.
@@ -287,25 +290,9 @@ set existing [dict create]
 foreach inst [$block getInsts] {
     dict set existing [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-set hold_cells 0
-set sram_hold_cells 0
-foreach inst [$block getInsts] {
-    if {[dict exists $existing [$inst getName]]} {
-        continue
-    }
-    incr hold_cells
-    foreach pin [$inst getITerms] {
-        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
-            foreach load [[$pin getNet] getITerms] {
-                if {[[[$load getInst] getMaster] isBlock]} {
-                    incr sram_hold_cells
-                    break
-                }
-            }
-        }
-    }
-}
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
+set hold_classes [hold_cell_classes $existing]
+set hold_cells [tcl::mathop::+ {*}[dict values $hold_classes]]
 detailed_placement
 check_placement -verbose
 read_constraints_after_tree
@@ -326,7 +313,9 @@ puts $file [join $lines \n]
 close $file
 puts [join $lines \n]
 
-report_stage cts [dict create hold_cells $hold_cells sram_hold_cells $sram_hold_cells note "$hold_cells hold cells"]
+set class_text [join [lmap {class count} $hold_classes {list $count $class}] {, }]
+report_stage cts [dict merge [dict create hold_cells $hold_cells] [dict map {class count} $hold_classes {set count}] \
+    [dict create scan_links_across_leaves $after note "$hold_cells hold cells ($class_text); scan links across leaves $before before and $after after stitching again"]]
 
 write_db $out/$::env(DESIGN_TOP).odb
 write_def $out/$::env(DESIGN_TOP).def

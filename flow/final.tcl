@@ -4,7 +4,7 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/backend.tcl
 read_corner_libraries {slow fast}
 
-read_db $::env(ECO_DB)
+read_db $::env(TRIM_DB)
 set_dont_use $dont_use_cells
 source $flow_dir/rc.tcl
 read_constraints_after_tree

@@ -8,10 +8,7 @@ read_corner_libraries [list $corner]
 read_db $::env(STAGE_DB)
 source $flow_dir/rc.tcl
 read_constraints_after_tree
-set spef ""
-if {$::env(SPEF_DIR) ne ""} {
-    set spef $::env(SPEF_DIR)/$::env(DESIGN_TOP).spef
-}
+set spef $::env(LANE_SPEF)
 if {$spef ne "" && [file exists $spef]} {
     read_spef $spef
 } elseif {$spef ne ""} {

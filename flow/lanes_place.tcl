@@ -265,11 +265,14 @@ proc row_near {y orient {offset 0}} {
 # A forwarded clock's launch cells start below the west end of its own cells
 # instead, to leave M2 and M3 free beside its pin for the turns of its wire.
 # With them at the east end, the router could draw fwd_clk[0] out to about
-# 35 um at most.
+# 35 um at most. Its port buffer is placed later, west of the select phases.
 set output_west {}
 foreach port_name [dict keys $output_cells] {
     set row [row_near [port_pin_y $port_name] R0]
-    set east [place_west [dict get $output_buffers $port_name] $row [$core xMax]]
+    set east [$core xMax]
+    if {![string match fwd_clk* $port_name]} {
+        set east [place_west [dict get $output_buffers $port_name] $row $east]
+    }
     foreach inst [dict get $output_cells $port_name] {
         set east [place_west $inst $row $east]
     }
@@ -311,6 +314,13 @@ foreach antenna {0 1} {
     foreach inst [sorted_by_name $phases] {
         set east [place_west $inst $row $east]
     }
+
+    # The router draws a net's turns of wire only near its route, and with
+    # the port buffer beside the pin it stopped at about 63 um. The buffer
+    # therefore stands FORWARDED_BUFFER_SETBACK um west of the select phases,
+    # which leaves the selects and the lanes as they were.
+    set setback [expr {round($::env(FORWARDED_BUFFER_SETBACK) * [$block getDbUnitsPerMicron])}]
+    place_west [dict get $output_buffers $forwarded] $row [expr {$east - $setback}]
 }
 place_west [sta::sta_to_db_inst $tree_buffer] [row_near [port_pin_y dac_clk] R0] [$core xMax]
 
@@ -326,9 +336,3 @@ set lanes_skip_nets [concat [list $port_net] $phase_nets]
 set_dont_touch [concat $converter_cells $converter_wires $lanes_skip_nets]
 puts "lanes: 20 outputs of [llength $reference] cells, their launch cells and 4 select phases placed beside their pins"
 
-# Forwarded clock delay
-# Each forwarded clock must reach its pin about 23 ps after its lanes at
-# both corners. The delay is wire drawn out on its port net, at least
-# FORWARDED_CLOCK_WIRE um on the thin layers, because a cell delay would
-# shrink by nearly half at FF while the wire's stays.
-hook converter_routing {*}[converter_nets]

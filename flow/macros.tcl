@@ -46,8 +46,8 @@ set channel $::env(SLOT_CHANNEL_WIDTH)
 set gap $::env(SLOT_COLUMN_GAP)
 set tile_width [expr {2 * $bank_width + $channel}]
 # place_macro moves a macro to the nearest M4 track (0.048 um) so that its
-# pins land on tracks; asking a little inside the edge keeps it in the core.
-set track_margin 0.03
+# pins land on tracks; asking two tracks inside the edge keeps it in the core.
+set track_margin 0.1
 dict for {slot banks} $tiles {
     if {$slot % 2 == 0} {
         set tile_x [expr {$center_x - $gap / 2.0 - $tile_width}]

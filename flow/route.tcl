@@ -17,6 +17,10 @@ set out $::env(STAGE_DIR)
 # go on the upper half where the tree was estimated.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(GLOBAL_ROUTE_ADJUSTMENT)
+
+# Each forwarded clock must reach its pin about 25 ps after its lanes at
+# both corners. The delay is wire drawn out on its port net, because a cell
+# delay would shrink by nearly half at FF while the wire's stays.
 hook converter_routing {*}[converter_nets]
 
 # Global route
@@ -29,7 +33,12 @@ set_lanes_aside
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+set existing [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    dict set existing [$inst getName] 1
+}
+repair_hold $::env(HOLD_SLACK_MARGIN) $::env(SCAN_HOLD_SLACK_MARGIN)
+set hold_classes [hold_cell_classes $existing]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -allow_congestion -congestion_report_file $out/congestion.rpt
@@ -73,11 +82,44 @@ if {$antennas > 0} {
     global_route -end_incremental
 }
 
+# Routing all nets at once, the router can leave a forwarded clock at its
+# direct length where the cells beside its pin crowd the thin layers. The
+# two nets then lose their wires and are routed again alone, which draws
+# them out.
+proc route_forwarded_again {} {
+    set block [ord::get_db_block]
+    set short 0
+    foreach name [lindex [converter_nets] 1] least $::env(FORWARDED_CLOCK_WIRE) {
+        set wire [[$block findNet $name] getWire]
+        set drawn [expr {$wire eq "NULL" ? 0.0 : [$wire getLength] / double([$block getDbUnitsPerMicron])}]
+        if {$drawn < $least - $::env(FORWARDED_CLOCK_WIRE_TOLERANCE)} {
+            set short 1
+        }
+    }
+    if {!$short} {
+        return 0
+    }
+    global_route -start_incremental
+    foreach name [lindex [converter_nets] 1] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    file delete $::env(STAGE_DIR)/drc.rpt
+    detailed_route -output_drc $::env(STAGE_DIR)/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 0
+    hook after_detailed_route
+    return 1
+}
+
 # Detailed route
 file delete $out/drc.rpt
 detailed_route -output_drc $out/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 0
 hook after_detailed_route
+set rerouted [route_forwarded_again]
 set drc [count_markers $out/drc.rpt]
+set forwarded_wires [forwarded_wire_lengths]
 
 # Fill
 # Filler cells only: decap cells added after routing can break spacing to
@@ -96,5 +138,8 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $out/$::env(DESIGN_TOP).spef
 read_spef $out/$::env(DESIGN_TOP).spef
 
-report_stage route [dict create overflow $overflow crowded_edges $crowded drc $drc antennas $antennas \
-    note "$crowded gcell edges over the reduced capacity; none over the tracks"]
+set hold_cells [tcl::mathop::+ {*}[dict values $hold_classes]]
+set class_text [join [lmap {class count} $hold_classes {list $count $class}] {, }]
+report_stage route [dict create overflow $overflow crowded_edges $crowded drc $drc antennas $antennas hold_cells $hold_cells \
+    forwarded_wire_um $forwarded_wires \
+    note "$crowded gcell edges over the reduced capacity; none over the tracks; $hold_cells hold cells ($class_text); forwarded clock wire [join $forwarded_wires { and }] um[expr {$rerouted ? ", routed again alone" : ""}]"]
