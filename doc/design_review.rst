@@ -83,9 +83,9 @@ First review
      - Every bank and twiddle input fails hold: 50 ps macro hold plus 10%
        and 10 ps uncertainty against a flop's 20 to 45 ps clock to output.
      - serious
-     - Each bank's clock pin leads its channel flops by 30 to 60 ps (one
-       buffer level up the tree); the remaining hold cells are in the
-       estimate.
+     - Each bank's clock pin leads its channel flops (30 to 60 ps at SS,
+       20 to 60 ps at FF, plan, Clocks and resets); hold cells make up the
+       rest, and the hold slack into every SRAM input is at least 10 ps.
      - clock tree and routed runs, hold cell count and macro lead in
        ``runs/``
    * - 9

@@ -354,6 +354,18 @@ Every flop has a synchronous reset or none. Each reset input passes two flops
 in its own domain. The synchronized reset of a domain also opens every clock
 gate in it, so a gated unit is reset too.
 
+The SRAM inputs need about 50 ps of hold, more than a flop's clock to
+output at FF. Each SRAM's clock pin therefore leads the flops that drive it
+(its channel flops), which helps hold into the SRAM and setup out of it. The
+lead is mostly buffer delay, which at FF is about two thirds of its value at
+SS, so the band is 30 to 60 ps at SS and 20 to 60 ps at FF. Hold cells make
+up what the lead leaves, and the hold slack into every SRAM input must be
+10 ps or more at both corners, the margin that flat timing at the chip
+level takes from a block's hold. In the layout of signoff-2 the leads of
+slot 1's banks were 26.8 and 27.2 ps at FF and their inputs held 16.0 ps or
+more, while the tree that raised those leads over 30 ps put core_clk skew
+at 80.8 ps.
+
 .. list-table::
    :header-rows: 1
 
@@ -535,6 +547,8 @@ high this gives:
    * - die area (die_area_um2)
      - 54,623 um²
 
-The layout in use is 264.3 x 203.3 um, sized from the synthesized area
-before freeze, which puts the placed design at 54.9%. We keep it, because the
-difference is under one point of utilization.
+The layout uses this outline, snapped to the sites and rows: a core of
+4,895 sites by 751 rows (264.33 x 202.77 um, 53,598 um²) in a die of
+266.49 x 204.93 um (54,613 um²). ``DIE_AREA`` and ``CORE_AREA`` in
+``flow/settings.mk`` give it, and the tiles, keep-outs and pin sides are
+found from it as before. The placed design fills 54.1% of it.

@@ -1,4 +1,4 @@
-# Clock latency at the flops and SRAM clock lead, one corner a session
+# Clock latency at the flops, SRAM clock lead and hold into the SRAMs, one corner a session
 
 source [file join [file dirname [info script]] timing_session.tcl]
 
@@ -132,5 +132,23 @@ foreach macro $macros {
     set mean [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}]
     puts $out [format "%s\tlead\t%s\t%d\t%.2f\t%.2f\t%.2f" $corner $name [llength $leads] \
         [tcl::mathfunc::min {*}$leads] $mean [tcl::mathfunc::max {*}$leads]]
+
+    # Hold into the SRAM, worst over its timed input pins
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro] {
+        if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set slacks {}
+    foreach path [find_timing_paths -to $inputs -path_delay min -group_path_count [llength $inputs] -endpoint_path_count 1] {
+        lappend slacks [get_property $path slack]
+    }
+    if {![llength $slacks]} {
+        error "$name has no timed input"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$slacks] / [llength $slacks]}]
+    puts $out [format "%s\thold\t%s\t%d\t%.2f\t%.2f\t%.2f" $corner $name [llength $slacks] \
+        [tcl::mathfunc::min {*}$slacks] $mean [tcl::mathfunc::max {*}$slacks]]
 }
 close $out

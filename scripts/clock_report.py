@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock skew, insertion delay and SRAM clock lead, judged at SS and FF"""
+"""Clock skew, insertion delay, SRAM clock lead and hold into the SRAMs, judged at SS and FF"""
 
 import argparse
 import sys
@@ -9,8 +9,8 @@ from rst_table import simple_table
 
 CORE_SKEW_PS = 80.0
 INSERTION_PS = 350.0
-LEAD_LOW_PS = 30.0
-LEAD_HIGH_PS = 60.0
+LEAD_BAND_PS = {"SS": (30.0, 60.0), "FF": (20.0, 60.0)}
+SRAM_HOLD_PS = 10.0
 CORNERS = ("SS", "FF")
 
 
@@ -21,7 +21,7 @@ def read_rows(paths):
             raise SystemExit(f"{path} does not exist")
         for number, line in enumerate(Path(path).read_text().splitlines(), 1):
             fields = line.split("\t")
-            if len(fields) != 7 or fields[1] not in ("latency", "lead"):
+            if len(fields) != 7 or fields[1] not in ("latency", "lead", "hold"):
                 raise SystemExit(f"{path}:{number}: unreadable line '{line}'")
             corner, kind, name, count, least, mean, most = fields
             if (corner, kind, name) in found:
@@ -60,13 +60,21 @@ def main():
         leads = sorted(key for key in found if key[0] == corner and key[1] == "lead")
         if not leads:
             raise SystemExit(f"no SRAM leads at {corner}")
+        low, high = LEAD_BAND_PS[corner]
         for key in leads:
             count, least, mean, most = found[key]
             judge(corner, f"lead of {key[2]}", count, mean, f"{least:.1f} to {most:.1f}",
-                  f"{LEAD_LOW_PS:.0f} to {LEAD_HIGH_PS:.0f}", LEAD_LOW_PS <= mean <= LEAD_HIGH_PS)
-    sram_counts = {corner: sum(1 for key in found if key[0] == corner and key[1] == "lead") for corner in CORNERS}
-    if len(set(sram_counts.values())) != 1:
-        raise SystemExit(f"the corners list different SRAMs: {sram_counts}")
+                  f"{low:.0f} to {high:.0f}", low <= mean <= high)
+            hold_key = (corner, "hold", key[2])
+            if hold_key not in found:
+                raise SystemExit(f"no hold into {key[2]} at {corner}")
+            count, least, mean, most = found[hold_key]
+            judge(corner, f"hold into {key[2]}", count, least, f"mean {mean:.1f}",
+                  f">= {SRAM_HOLD_PS:.0f}", least >= SRAM_HOLD_PS)
+    for kind in ("lead", "hold"):
+        sram_counts = {corner: sum(1 for key in found if key[0] == corner and key[1] == kind) for corner in CORNERS}
+        if len(set(sram_counts.values())) != 1:
+            raise SystemExit(f"the corners list different SRAMs: {sram_counts}")
 
     print(simple_table(["corner", "figure", "count", "value (ps)", "range (ps)", "limit (ps)", "result"], rows))
     if misses:
