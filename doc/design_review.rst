@@ -68,11 +68,11 @@ First review
      - Word positions p and p + 32 share their cached twiddles (a factor of
        j apart), so reads stay at 0.125 a cycle and AHB waits at most eight
        cycles.
-     - run ``twiddle_rate`` (AHB wait). With three slots every fourth RAM
-       cycle is free, so the run no longer loads the RAM as four slots
-       would. The engine's own rate of at most eight reads in 64 cycles was
-       measured on the engine alone, outside the testbench, and is not
-       checked by a run here.
+     - run ``twiddle_rate`` (AHB wait), and ``make bench-four-slots``: the
+       design built with four slots starts four NR transforms together, and
+       the run checks at most eight twiddle reads in any 64 cycles and the
+       AHB wait while all four read. Sign-off's bench builds three slots
+       only, so this run stands in CI beside it.
    * - 7
      - Beats of two slots can interleave, so each slot needs its own packer,
        which the input estimate left out.
@@ -168,3 +168,13 @@ Second review
        symbol is transformed, with period count 0 and the long prefix. No
        underrun is flagged before it.
      - run ``lte_single``
+   * - 17
+     - A slot enabled again once its interpolator was idle and gated broke
+       the interpolator's I and Q pairing at the first edge after the gate
+       opened: the ungated frame_go of that edge fell behind the first half
+       of an event from before the gap.
+     - minor
+     - The interpolator drops a frame_go that comes right behind an event's
+       first half, event and count (plan, RTL freeze). No sample is lost,
+       since the gate closes only while the interpolator is idle.
+     - run ``nr_single``, slot 1's second life

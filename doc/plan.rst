@@ -528,7 +528,14 @@ RTL freeze
 
 The RTL is frozen at commit ``6e1ec6d``, the converter output stage being the
 last change. A later RTL change needs a reason from a report, a review or a
-failing test. At freeze the placed design holds 11,295 um² of standard cells,
+failing test. One has been made since. A slot enabled again once its
+interpolator is idle and gated broke the interpolator's I and Q pairing
+assertion at the first edge after its clock gate opened (bench run
+``nr_single``). The ungated frame_go of that edge fell right behind the
+first half of an event from before the gap, so that event ended in the
+next frame. The interpolator now drops such a frame_go, event and count,
+which never happens with the clock running, since frame_go comes at most
+every four cycles. At freeze the placed design holds 11,295 um² of standard cells,
 208 um² of taps and 17,460 um² of macros (``make check-utilization`` on the
 placement of the final build). At 54% utilization in a die 1.3 wide to 1
 high this gives:

@@ -31,13 +31,19 @@ module felg_interp (
       phase <= 1'b0;
     end else begin
       phase <= !phase;
-      if (frame_go) begin
+
+      // A frame_go on the first edge after the slot's clock gate reopens can
+      // fall right behind the first half of an event from before the gap,
+      // which would then end in another frame. That frame is dropped, event
+      // and count. The gate closes only while the interpolator carries no
+      // sample, and the next sample tick sets the count again.
+      if (frame_go && !go_delay[0]) begin
         frame_index <= sample_tick ? 3'd0 : frame_index + 3'd1;
       end
       if (sample_tick) begin
         interp_live <= play_live;
       end
-      go_delay[0] <= frame_go;
+      go_delay[0] <= frame_go && !go_delay[0];
       go_delay[1] <= go_delay[0];
     end
   end
