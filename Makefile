@@ -22,6 +22,7 @@ early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
 include flow/backend.mk
 include flow/checks.mk
+include tb/bench.mk
 
 # Every stage from a clean checkout to the hand-off views, then the sign-off
 # and the project's own checks of the targets that it does not measure, on

@@ -55,7 +55,7 @@
     ],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 240,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -81,7 +81,21 @@ SCENARIOS = {
         slot_run(1, NR, 8, -25, 2, [0]),
         slot_run(2, NR, 8, 25, 1, [0]),
     ],
+    "long_life": [
+        slot_run(2, NR, 8, 70, 3, [0, UNDERRUN, UNDERRUN], gain=0xFFFF_FFFF, scale=0x07F),
+    ],
+    "four_slots": [
+        slot_run(0, NR, 8, -75, 1, [0, 1]),
+        slot_run(1, NR, 8, -25, 2, [0, 1]),
+        slot_run(2, NR, 8, 25, 1, [0, 1]),
+        slot_run(3, NR, 8, 75, 2, [0, 1]),
+    ],
 }
+
+# Scenarios that drive antennas into saturation on purpose, and those antennas.
+# The last three transform stages are left unscaled and the gain is 4.0, so
+# each sum clips both ways in I and Q.
+SATURATING = {"long_life": (0, 1)}
 
 
 def random_symbol(rng, points, qam16):
@@ -158,6 +172,9 @@ def check_levels(scenario, entries, chains, events):
 
     # Bound each antenna sum for any alignment of the slots' start frames.
     for antenna in range(2):
+        if antenna in SATURATING.get(scenario, ()):
+            check_clipping(scenario, entries, chains, antenna)
+            continue
         bound = 0
         for entry, chain in zip(entries, chains):
             if (entry["route"] >> antenna) & 1:
@@ -165,6 +182,20 @@ def check_levels(scenario, entries, chains, events):
                 bound += peak * fm.split_gain(entry["gain"])[antenna]
         if (bound + 2 ** 13) >> 14 > 32767:
             raise SystemExit(f"{scenario} antenna {antenna}: sum can saturate")
+
+
+def check_clipping(scenario, entries, chains, antenna):
+    """Refuses a saturating scenario unless its one slot clips both ways in I and Q."""
+    if len(entries) != 1:
+        raise SystemExit(f"{scenario}: a saturating scenario has one slot")
+    gain = fm.split_gain(entries[0]["gain"])[antenna]
+    for name, part in zip("IQ", chains[0]["r"]):
+        total = (np.asarray(part, dtype=np.int64) * gain + 2 ** 13) >> 14
+        high = int(np.count_nonzero(total > 32767))
+        low = int(np.count_nonzero(total < -32768))
+        if min(high, low) < 100:
+            raise SystemExit(f"{scenario} antenna {antenna} {name}: clips {high} times high "
+                             f"and {low} times low")
 
 
 def generate(scenario, root):

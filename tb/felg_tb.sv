@@ -41,14 +41,19 @@ module felg_tb;
   localparam int DISABLE_WHILE_LOADING = 2;
   localparam int DISABLE_NO_WAIT = 3;
 
-  // The design is built with three slots. The register map still has a block
-  // for slot 3, which must read zero and refuse writes.
+  // The design is built with three slots, or with four when FELG_FOUR_SLOTS is
+  // defined. With three, the register map still has a block for slot 3, which
+  // must read zero and refuse writes.
+`ifdef FELG_FOUR_SLOTS
+  localparam int NUM_SLOTS = 4;
+`else
   localparam int NUM_SLOTS = 3;
+`endif
   localparam int UNBUILT = 3;
 
   localparam int SOURCE_DEPTH = 8192;
   localparam int CHECK_FRAMES = 1 << 16;
-  localparam int LANE_DEPTH = 1 << 17;
+  localparam int LANE_DEPTH = 1 << 21;
   localparam int SPARE = 4;
 
   // clocks
@@ -121,7 +126,11 @@ module felg_tb;
   logic [1:0] fwd_clk;
   logic [7:0] scan_out;
 
+`ifdef FELG_FOUR_SLOTS
+  felgueiras #(.NUM_SLOTS(4)) dut (
+`else
   felgueiras dut (
+`endif
     .sc_data       (sc_data),
     .sc_slot       (sc_slot),
     .sc_sos        (sc_sos),
@@ -219,6 +228,7 @@ module felg_tb;
   int set_life [5];
   bit go [4];
   bit loaded [4];
+  int symbols_sent [4];
   bit started [4];
   bit early_beats [4];
 
@@ -246,9 +256,13 @@ module felg_tb;
     wait (!aborted);
   endtask
 
+  // The main block sets the limit at time zero.
+  longint watchdog_us = 3000;
+
   initial begin
-    #3_000_000;
-    fatal("watchdog: the run did not end within 3 ms");
+    #1;
+    #(real'(watchdog_us) * 1000.0 - 1.0);
+    fatal($sformatf("watchdog: the run did not end within %0d us", watchdog_us));
   end
 
   // sc_ready against core_rst_n
@@ -273,13 +287,16 @@ module felg_tb;
     end
   end
 
-  // configuration words of a set: sets 0 to 3 are slot0 to slot3, set 4 is slot0b
+  // configuration words of a set: sets 0 to 3 are slot0 to slot3, set 4 is
+  // another life of second_slot (slot0b, or a stream of a second scenario)
+  int second_slot = 0;
+
   function automatic logic [31:0] cfg(int set, int index);
     return cfg_words[set * 32 + index];
   endfunction
 
   function automatic int set_slot(int set);
-    return set == 4 ? 0 : set;
+    return set == 4 ? second_slot : set;
   endfunction
 
   // the thread that works for a slot
@@ -700,6 +717,7 @@ module felg_tb;
         #20;
       slot_wait(slot, UNTIL_BANK_OPEN, 5000, ok, value);
       send_symbol(set, int'(plan(set, 0)), 0);
+      symbols_sent[slot]++;
     end
     loaded[slot] = 1;
     if (early_beats[slot])
@@ -716,8 +734,10 @@ module felg_tb;
       end else begin
         period_wait(set, n - 1, ok);
         slot_wait(slot, UNTIL_BANK_OPEN, 5000, ok, value);
-        if (ok)
+        if (ok) begin
           send_symbol(set, int'(plan(set, n)), 0);
+          symbols_sent[slot]++;
+        end
       end
     end
     period_wait(set, periods - 1, ok);
@@ -860,10 +880,8 @@ module felg_tb;
   endtask
 
   // scenario files
-  task automatic load_set(int set, string name);
-    string base;
+  task automatic load_set(int set, string base);
     int beats;
-    base = {folder, name};
     set_used[set] = 0;
     if (!exists({base, ".cfg"}))
       return;
@@ -889,8 +907,8 @@ module felg_tb;
       fatal({folder, "twiddle.hex is missing"});
     $readmemh({folder, "twiddle.hex"}, twiddle);
     for (int set = 0; set < 4; set++)
-      load_set(set, $sformatf("slot%0d", set));
-    load_set(4, "slot0b");
+      load_set(set, {folder, $sformatf("slot%0d", set)});
+    load_set(4, {folder, "slot0b"});
     for (int set = 0; set < 5; set++)
       if (needed_sets[set] && !set_used[set])
         fatal($sformatf("%s: stream set %0d is missing", scenario, set));
@@ -1169,15 +1187,15 @@ module felg_tb;
 
   task automatic run_workload();
     longint latest;
-    for (int set = 0; set < NUM_SLOTS; set++)
+    for (int set = 0; set < 3; set++)
       call(slot_caller(set), OP_CONFIGURE, set);
-    for (int set = 0; set < NUM_SLOTS; set++)
+    for (int set = 0; set < 3; set++)
       call(slot_caller(set), OP_ENABLE, set);
     play_all('b0111, 1);
 
     wait (started[0] && started[1] && started[2]);
     latest = 0;
-    for (int set = 0; set < NUM_SLOTS; set++)
+    for (int set = 0; set < 3; set++)
       if (set_start[set] > latest)
         latest = set_start[set];
     wait_frame(MAIN, latest + 2000);
@@ -1256,6 +1274,11 @@ module felg_tb;
     wait_status(MAIN, 32'h1f, 0, 500, "BAD_SLOT cleared");
 
     call(slot_caller(1), OP_PLAY, 1, periods_of(1), planned_ending(1), 1);
+
+    // enabled again once idle and gated
+    go[1] = 1;
+    call(slot_caller(1), OP_ENABLE, 1);
+    play_now(1, 1, DISABLE);
     finish_lives();
   endtask
 
@@ -1344,6 +1367,48 @@ module felg_tb;
 
     call(slot_caller(2), OP_ENABLE, 2);
     play_now(2, 1, DISABLE);
+    finish_lives();
+
+    long_life();
+  endtask
+
+  // Slot 2's third life plays one symbol at a gain of 4.0, so that both
+  // antenna sums clip both ways, and then gets no symbol at all. Every later
+  // period is an underrun, and COUNT must still step at each boundary, past 128.
+  // The plan ends with two underrun periods, so the stream is followed by exact
+  // zeros for as long as the slot runs on.
+  localparam int LONG_PERIODS = 131;
+
+  task automatic long_life();
+    logic [31:0] value;
+    int id;
+    bit ok;
+    setup(4);
+    wait_slot(MAIN, 2, UNTIL_BANK_OPEN, 5000, ok);
+    send_symbol(4, int'(plan(4, 0)), 0);
+    wait_slot(MAIN, 2, UNTIL_PLAYING, 80000, ok);
+    if (!ok)
+      return;
+    call(slot_caller(4), OP_RECORD_START, 4, periods_of(4), KEEP_RUNNING);
+    id = set_life[4];
+    check.cut_life(id, check.life_limit[id], check.life_limit[id]);
+
+    for (int n = 1; n <= LONG_PERIODS && ok; n++) begin
+      wait_period(4, n, ok);
+      if (n <= 2 || n == LONG_PERIODS) begin
+        read_reg(MAIN, STATUS, value);
+        if (!value[UNDERRUN_LSB + 2])
+          fail($sformatf("slot 2: UNDERRUN not set in period %0d", n));
+        read_slot_status(MAIN, 2, value);
+        if (!value[16] || !value[17] || !bank_in(value, BANK_OPEN))
+          fail($sformatf("slot 2: SLOT_STATUS 0x%08h in period %0d without a symbol", value, n));
+      end
+      if (n <= 2) begin
+        write_reg(MAIN, STATUS, 1 << (UNDERRUN_LSB + 2));
+        wait_status(MAIN, 1 << (UNDERRUN_LSB + 2), 0, 500, "UNDERRUN[2] cleared");
+      end
+    end
+    call(slot_caller(4), OP_END_SLOT, 4, DISABLE);
     finish_lives();
   endtask
 
@@ -1733,20 +1798,8 @@ module felg_tb;
     finish_lives();
   endtask
 
-  // Three NR slots start their transforms together while AHB reads and
-  // rewrites twiddles. Each access may wait eight core cycles more than when
-  // the RAM is idle, which is two hclk cycles, plus one for the answer to
-  // meet the next hclk edge.
-  task automatic run_twiddle_rate();
-    logic [31:0] value;
-    bit ok;
-    int idle_read;
-    int idle_write;
-    int worst_read;
-    int worst_write;
-    int accesses;
-    realtime limit;
-
+  // wait states with the RAM idle
+  task automatic idle_twiddle_waits(output int idle_read, output int idle_write);
     idle_read = 0;
     idle_write = 0;
     for (int i = 0; i < 32; i++) begin
@@ -1759,17 +1812,20 @@ module felg_tb;
       if (op_waits[MAIN] > idle_write)
         idle_write = op_waits[MAIN];
     end
+  endtask
 
-    for (int set = 0; set < NUM_SLOTS; set++)
-      setup(set);
-    play_all('b0111, 0);
-    go = '{1, 1, 1, 0};
-    wait (loaded[0] && loaded[1] && loaded[2]);
-
+  // Twiddles read and rewritten while slots transform. Each access may wait
+  // eight core cycles more than when the RAM is idle, which is two hclk
+  // cycles, plus one for the answer to meet the next hclk edge.
+  task automatic twiddle_traffic(realtime duration, int idle_read, int idle_write);
+    int worst_read;
+    int worst_write;
+    int accesses;
+    realtime limit;
     worst_read = 0;
     worst_write = 0;
     accesses = 0;
-    limit = $realtime + 24000;
+    limit = $realtime + duration;
     for (int i = 0; $realtime < limit; i++) begin
       int k;
       bit is_write;
@@ -1791,6 +1847,23 @@ module felg_tb;
     end
     note($sformatf("twiddle accesses: %0d, wait states read %0d (idle %0d), write %0d (idle %0d)",
                    accesses, worst_read, idle_read, worst_write, idle_write));
+  endtask
+
+  // three NR slots start their transforms together under AHB traffic
+  task automatic run_twiddle_rate();
+    logic [31:0] value;
+    bit ok;
+    int idle_read;
+    int idle_write;
+
+    idle_twiddle_waits(idle_read, idle_write);
+
+    for (int set = 0; set < 3; set++)
+      setup(set);
+    play_all('b0111, 0);
+    go = '{1, 1, 1, 0};
+    wait (loaded[0] && loaded[1] && loaded[2]);
+    twiddle_traffic(24000, idle_read, idle_write);
 
     // Slot 0's next symbol is still transforming at the boundary of period 1.
     // It is discarded and its bank opens again. Frames after the plan are not checked.
@@ -1818,6 +1891,81 @@ module felg_tb;
       if (value !== twiddle[k])
         fail($sformatf("TWIDDLE[%0d] reads 0x%08h after the transforms", k, value));
     end
+    finish_lives();
+  endtask
+
+  // RAM-side count of twiddle reads, bound into the macro model in the
+  // four-slot build only
+  task automatic twiddle_watch_start();
+`ifdef FELG_FOUR_SLOTS
+    for (int phase = 0; phase < 4; phase++) begin
+      felg_tb_twiddle_watch_pkg::most[phase] = 0;
+      felg_tb_twiddle_watch_pkg::reads[phase] = 0;
+    end
+    felg_tb_twiddle_watch_pkg::cycles = 0;
+    felg_tb_twiddle_watch_pkg::armed = 1;
+`endif
+  endtask
+
+  // Each slot owns the RAM cycles of one phase of the schedule, so no phase
+  // may see more than eight reads in any 64 cycles.
+  task automatic twiddle_watch_end();
+`ifdef FELG_FOUR_SLOTS
+    string most;
+    string reads;
+    felg_tb_twiddle_watch_pkg::armed = 0;
+    most = "";
+    reads = "";
+    for (int phase = 0; phase < 4; phase++) begin
+      most = {most, $sformatf(" %0d", felg_tb_twiddle_watch_pkg::most[phase])};
+      reads = {reads, $sformatf(" %0d", felg_tb_twiddle_watch_pkg::reads[phase])};
+      if (felg_tb_twiddle_watch_pkg::reads[phase] == 0)
+        fail($sformatf("twiddle RAM phase %0d: no read while four slots transform", phase));
+      if (felg_tb_twiddle_watch_pkg::most[phase] > 8)
+        fail($sformatf("twiddle RAM phase %0d: %0d reads in 64 cycles, 8 allowed", phase,
+                       felg_tb_twiddle_watch_pkg::most[phase]));
+    end
+    note($sformatf("twiddle reads by RAM phase in %0d cycles:%s, most in 64 cycles:%s",
+                   felg_tb_twiddle_watch_pkg::cycles, reads, most));
+`else
+    fail("the twiddle RAM is watched only in the four-slot build");
+`endif
+  endtask
+
+  // Four NR slots start their transforms together twice. The first time no
+  // AHB access goes to the twiddle table, so every RAM read is a slot's. The
+  // second time the table is read and rewritten over AHB.
+  task automatic run_four_slots();
+    logic [31:0] value;
+    int idle_read;
+    int idle_write;
+    if (NUM_SLOTS != 4)
+      fatal("four_slots: the bench is not built with four slots");
+
+    // slot 3 is built, so its beats are its own drops
+    source.send(SPARE, 3, -1, 5, 1, 0);
+    source.finish(SPARE);
+    #100;
+    read_slot_status(MAIN, 3, value);
+    if (drops_of(value) != 5)
+      fail($sformatf("slot 3: DROPS %0d after 5 beats while disabled", drops_of(value)));
+    wait_status(MAIN, 32'h1f, 32'h08, 500, "DROP[3] after beats to a disabled slot 3");
+    write_reg(MAIN, STATUS, 32'h8);
+    wait_status(MAIN, 32'h1f, 0, 500, "DROP[3] cleared");
+
+    idle_twiddle_waits(idle_read, idle_write);
+
+    for (int set = 0; set < 4; set++)
+      setup(set);
+    play_all('b1111, 0);
+    twiddle_watch_start();
+    go = '{1, 1, 1, 1};
+    wait (started[0] && started[1] && started[2] && started[3]);
+    twiddle_watch_end();
+
+    wait (symbols_sent[0] > 1 && symbols_sent[1] > 1 && symbols_sent[2] > 1 &&
+          symbols_sent[3] > 1);
+    twiddle_traffic(24000, idle_read, idle_write);
     finish_lives();
   endtask
 
@@ -1891,9 +2039,11 @@ module felg_tb;
 
   initial begin
     $timeformat(-9, 1, " ns", 12);
+    check.slots = NUM_SLOTS;
     for (int slot = 0; slot < 4; slot++) begin
       go[slot] = 0;
       loaded[slot] = 0;
+      symbols_sent[slot] = 0;
       started[slot] = 0;
       early_beats[slot] = 0;
       slot_gain[slot] = GAIN_RESET;
@@ -1904,8 +2054,10 @@ module felg_tb;
     // At exactly four core cycles an hclk access always reaches the twiddle
     // RAM in the same phase of its schedule. At 4.05 ns it drifts through all
     // four, and the edges still never meet a core_clk edge.
-    if (test_name == "twiddle_rate")
+    if (test_name == "twiddle_rate" || test_name == "four_slots")
       hclk_period = 4.05;
+    if (test_name == "disable")
+      watchdog_us = 6000;
     $display("felg_tb: test %s, core_clk %0.3f ns, hclk %0.3f ns", test_name, core_period,
              hclk_period);
 
@@ -1916,9 +2068,16 @@ module felg_tb;
       "extended": start_run("extended", 'b0100);
       "staggered": start_run("staggered", 'b0111);
       "mode_change": start_run("mode_change", 'b10001);
-      "disable": start_run("disable", 'b0100);
+      "disable": begin
+        start_run("disable", 'b0100);
+        second_slot = 2;
+        load_set(4, "tests/cases/long_life/slot2");
+        if (!set_used[4])
+          fatal("tests/cases/long_life/slot2 is missing");
+      end
       "ahb_b2b": start_run("ahb_b2b", 'b0011);
       "twiddle_rate": start_run("twiddle_rate", 'b0111);
+      "four_slots": start_run("four_slots", 'b1111);
       "core_reset", "hclk_reset", "dac_reset": start_run("resets", 'b0001);
       default: fatal({"unknown test ", test_name});
     endcase
@@ -1936,6 +2095,7 @@ module felg_tb;
       "hclk_reset": run_hclk_reset();
       "dac_reset": run_dac_reset();
       "twiddle_rate": run_twiddle_rate();
+      "four_slots": run_four_slots();
       default: fatal({"unknown test ", test_name});
     endcase
 

@@ -12,7 +12,7 @@ module felg_tb_lanes (
   input logic [1:0] fwd_clk
 );
 
-  localparam int DEPTH = 1 << 17;
+  localparam int DEPTH = 1 << 21;
   localparam int EPOCHS = 16;
   localparam int MAX_PRINTS = 20;
 
