@@ -94,3 +94,6 @@ export ECO_HOLD_SPREAD = 45
 export ECO_HOLD_WIRE_CREDIT = 12
 export ECO_HOLD_LAYERS = M2-M3
 export ECO_SHIFT_HOLD_CELL = BUFx2_ASAP7_75t_R
+# Delay cells at the dac_clk scan mux aim this far above the hold margin,
+# since they are timed without their wires until routed.
+export ECO_SHIFT_CLOCK_ALLOWANCE = 2

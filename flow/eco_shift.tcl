@@ -100,7 +100,51 @@ proc pad_round {} {
     return "$padded cells on [expr {[llength $ends] / 2}] ends, $touched nets changed"
 }
 
+# Converter lanes in shift
+# The lanes leave through cells that stay as placed, so in shift their hold
+# rests on when scan_clk reaches the dac_clk scan mux, against the register
+# that the port budgets name. Where a lane misses the margin, delay cells go
+# in front of the mux's scan input, which only shift mode uses. The scan_clk
+# net is buffered as data by the repairs, differently in each build, and
+# that moved the lanes' hold at FF by 18 ps between two builds.
+proc lane_shift_hold {} {
+    set ports [get_ports {dac0_lane[*] dac0_frame dac1_lane[*] dac1_frame fwd_clk[*]}]
+    set paths [find_timing_paths -to $ports -path_delay min -group_path_count 100 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        error "eco: the converter ports are not timed in shift"
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
 set rounds {}
+set scan_clock_pin [get_pins u_clocks.u_mux_dac.u_mux/A1]
+foreach round {1 2} {
+    set lane_before [lane_shift_hold]
+    if {$lane_before >= $::env(ECO_HOLD_MARGIN)} {
+        break
+    }
+    remove_fillers
+    set signatures [net_signatures]
+    set locked [lock_placed]
+    global_route -start_incremental
+    set count 0
+    while {[lane_shift_hold] < $::env(ECO_HOLD_MARGIN) + $::env(ECO_SHIFT_CLOCK_ALLOWANCE)} {
+        if {$count == $::env(ECO_HOLD_CELLS)} {
+            error "eco: the lanes still fail hold in shift after $count delay cells at the dac_clk scan mux"
+        }
+        insert_buffer -buffer_cell $::env(ECO_SHIFT_HOLD_CELL) -load_pins $scan_clock_pin \
+            -buffer_name shift_clock_delay -net_name shift_clock_delay
+        incr count
+    }
+    set touched [route_round $signatures $locked]
+    set ::clock_tree_built 1
+    read_sdc_strict $::env(SDC_SHIFT)
+    set_propagated_clock [all_clocks]
+    extract_own
+    lappend rounds [format "lanes, round %d: %d delay cells at the dac_clk scan mux, worst lane hold %.1f to %.1f ps, %d nets changed" \
+        $round $count $lane_before [lane_shift_hold] $touched]
+}
+
 set unpadded [dict create]
 foreach round {1 2} {
     set done [pad_round]

@@ -265,14 +265,16 @@ proc row_near {y orient {offset 0}} {
 # A forwarded clock's launch cells start below the west end of its own cells
 # instead, to leave M2 and M3 free beside its pin for the turns of its wire.
 # With them at the east end, the router could draw fwd_clk[0] out to about
-# 35 um at most. Its port buffer is placed later, west of the select phases.
+# 35 um at most. The router draws a net's turns only near its route, and
+# with the port buffer beside the pin it stopped at about 63 um, so a
+# forwarded clock's cells stand FORWARDED_BUFFER_SETBACK um back from the
+# edge. Their select phases stay at the edge, among the lanes they drive.
+set setback [expr {round($::env(FORWARDED_BUFFER_SETBACK) * [$block getDbUnitsPerMicron])}]
 set output_west {}
 foreach port_name [dict keys $output_cells] {
     set row [row_near [port_pin_y $port_name] R0]
-    set east [$core xMax]
-    if {![string match fwd_clk* $port_name]} {
-        set east [place_west [dict get $output_buffers $port_name] $row $east]
-    }
+    set east [expr {[string match fwd_clk* $port_name] ? [$core xMax] - $setback : [$core xMax]}]
+    set east [place_west [dict get $output_buffers $port_name] $row $east]
     foreach inst [dict get $output_cells $port_name] {
         set east [place_west $inst $row $east]
     }
@@ -287,8 +289,8 @@ foreach port_name [dict keys $output_cells] {
     }
 }
 
-# Each antenna's select buffer and inverter go west of its forwarded clock's
-# cells in the same row, in the middle of the ten muxes they feed. They are
+# Each antenna's select buffer and inverter go at the east end of its
+# forwarded clock's row, in the middle of the ten muxes they feed. They are
 # told apart by the cells that they drive.
 set phase_insts [lmap cell $phase_cells {sta::sta_to_db_inst $cell}]
 foreach antenna {0 1} {
@@ -310,17 +312,10 @@ foreach antenna {0 1} {
         error "lanes: $forwarded takes [llength $phases] select phases, not two"
     }
     set row [row_near [port_pin_y $forwarded] R0]
-    set east [dict get $output_west $forwarded]
+    set east [$core xMax]
     foreach inst [sorted_by_name $phases] {
         set east [place_west $inst $row $east]
     }
-
-    # The router draws a net's turns of wire only near its route, and with
-    # the port buffer beside the pin it stopped at about 63 um. The buffer
-    # therefore stands FORWARDED_BUFFER_SETBACK um west of the select phases,
-    # which leaves the selects and the lanes as they were.
-    set setback [expr {round($::env(FORWARDED_BUFFER_SETBACK) * [$block getDbUnitsPerMicron])}]
-    place_west [dict get $output_buffers $forwarded] $row [expr {$east - $setback}]
 }
 place_west [sta::sta_to_db_inst $tree_buffer] [row_near [port_pin_y dac_clk] R0] [$core xMax]
 
