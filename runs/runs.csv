@@ -41,3 +41,32 @@ cts-61d0aa5fe4,cts,66893,29438,55.8,8.5,0.0,-33.7,,,NAND2 output stage and M7 gr
 route-6cb728aeeb,route,67707,29502,56.0,9.1,0.0,-61.8,0,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; 0 gcell edges over the reduced capacity; none over the tracks; core_clk insertion 274.1/183.0 ps; skew 65.5/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
 eco-ffe9eada8b,eco,68025,29527,56.0,9.4,0.0,11.6,,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; ECO round: setup 9.1 to 9.4 ps  hold -61.8 to 11.6 ps  limit violations 0 to 0  316 nets changed  10 hold cells on 1 ends; core_clk insertion 274.1/183.0 ps; skew 65.3/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
 final-ea6d936a24,final,68025,29527,56.0,9.4,0.0,11.6,,0,NAND2 output stage and M7 grid; 65 um forwarded clock wire on both; database and DEF for sign-off; core_clk insertion 274.1/183.0 ps; skew 65.3/42.3 ps; SRAM lead 40.6 to 54.7/27.4 to 34.5 ps (SS/FF)
+cts-b215a1de7a,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  0 register  0 bank_input  709 port  6 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+cts-cbf16c24a6,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+cts-cbf16c24a6,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+cts-7dd477a8e5,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+cts-3af1ed923b,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+cts-07ed1152a8,cts,64026,29260,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+route-43279d2f8e,route,64604,29304,54.7,16.3,0.0,-56.5,0,0,0 gcell edges over the reduced capacity; none over the tracks; 558 hold cells (0 scan_link  395 register  163 bank_input  0 port  0 logic); forwarded clock wire 65.04 and 65.04 um; core_clk insertion 277.5/183.9 ps; skew 64.5/44.2 ps; SRAM lead 39.9 to 52.7/26.5 to 32.7 ps (SS/FF)
+eco-4101897055,eco,67204,29499,55.0,13.1,0.0,7.0,,0,ECO round: setup 16.3 to 13.1 ps  hold -57.2 to 7.0 ps  limit violations 0 to 0  3638 nets changed  12 hold cells on 1 ends; core_clk insertion 277.5/183.9 ps; skew 64.5/44.2 ps; SRAM lead 39.9 to 52.7/26.5 to 32.7 ps (SS/FF)
+cts-4d3da439a7,cts,64029,29261,54.6,23.6,0.0,-40.5,,,715 hold cells (0 scan_link  16 register  692 bank_input  7 port  0 logic); core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+route-17ddbb1ba5,route,64623,29307,54.7,18.0,0.0,-56.5,0,0,0 gcell edges over the reduced capacity; none over the tracks; 581 hold cells (0 scan_link  424 register  157 bank_input  0 port  0 logic); forwarded clock wire 70.05 and 70.05 um; core_clk insertion 277.4/183.8 ps; skew 64.7/44.3 ps; SRAM lead 40.1 to 52.5/26.6 to 32.6 ps (SS/FF)
+eco-2fb6b504bf,eco,67183,29499,55.0,13.2,0.0,7.0,,0,ECO round: setup 18.0 to 13.2 ps  hold -57.2 to 7.0 ps  limit violations 0 to 0  3635 nets changed  12 hold cells on 1 ends; core_clk insertion 277.4/183.9 ps; skew 64.7/44.4 ps; SRAM lead 40.1 to 52.5/26.6 to 32.6 ps (SS/FF)
+trim-1068c59cb7,trim,,,,,,,,,lanes centred at FF in round 3: fwd_clk[0] 85.60 um  setup -0.7 ps  hold -0.6 ps; fwd_clk[1] 72.61 um  setup -0.6 ps  hold -0.2 ps
+final-81f4d01d00,final,67183,29499,55.0,13.2,0.0,7.0,,0,database and DEF for sign-off; core_clk insertion 277.4/183.9 ps; skew 64.7/44.4 ps; SRAM lead 40.1 to 52.5/26.6 to 32.6 ps (SS/FF)
+cts-c7d17596b7,cts,63996,29258,54.6,11.7,0.0,-33.7,,,730 hold cells (0 scan_link  15 register  709 bank_input  6 port  0 logic); scan links across leaves 7226 before and 758 after stitching again; core_clk insertion 306.1/209.6 ps; skew 69.5/50.8 ps; SRAM lead 40.4 to 49.7/25.2 to 35.7 ps (SS/FF)
+route-c696fc253b,route,64559,29299,54.7,13.4,0.0,-51.4,0,0,0 gcell edges over the reduced capacity; none over the tracks; 558 hold cells (0 scan_link  406 register  152 bank_input  0 port  0 logic); forwarded clock wire 70.07 and 70.20 um; core_clk insertion 277.6/183.9 ps; skew 64.5/44.3 ps; SRAM lead 39.6 to 53.0/26.5 to 33.0 ps (SS/FF)
+eco-644a316a36,eco,65219,29350,54.8,8.2,0.0,7.0,,0,ECO round: setup 13.4 to 8.2 ps  hold -51.4 to 7.0 ps  limit violations 0 to 0  471 nets changed  12 hold cells on 1 ends; core_clk insertion 277.6/183.9 ps; skew 64.5/44.3 ps; SRAM lead 39.6 to 53.0/26.5 to 33.0 ps (SS/FF)
+trim-e3149f6aa3,trim,,,,,,,,,lanes centred at FF in round 4: fwd_clk[0] 72.77 um  setup 0.3 ps  hold 0.6 ps; fwd_clk[1] 54.87 um  setup 0.2 ps  hold 0.7 ps
+final-28c3e8f883,final,65219,29350,54.8,8.2,0.0,7.0,,0,database and DEF for sign-off; core_clk insertion 277.6/183.9 ps; skew 64.5/44.3 ps; SRAM lead 39.6 to 53.0/26.5 to 33.0 ps (SS/FF)
+cts-c5eea84003,cts,64170,29279,54.6,26.7,0.0,-34.0,,,579 hold cells (0 scan_link  9 register  564 bank_input  6 port  0 logic); scan links across leaves 7119 before and 749 after stitching again; core_clk insertion 331.3/226.7 ps; skew 62.4/46.4 ps; SRAM lead 43.0 to 52.9/25.9 to 35.5 ps (SS/FF)
+cts-93c7fed0f5,cts,64748,29305,54.7,0.2,0.0,-31.2,,,650 hold cells (0 scan_link  27 register  615 bank_input  8 port  0 logic); scan links across leaves 7291 before and 789 after stitching again; core_clk insertion 303.3/211.4 ps; skew 66.9/51.1 ps; SRAM lead 41.6 to 55.4/25.5 to 34.5 ps (SS/FF)
+route-3a17b71ce9,route,65008,29327,54.7,24.9,0.0,-53.4,0,0,0 gcell edges over the reduced capacity; none over the tracks; 255 hold cells (0 scan_link  250 register  5 bank_input  0 port  0 logic); forwarded clock wire 70.07 and 70.03 um; core_clk insertion 276.6/186.8 ps; skew 63.7/46.0 ps; SRAM lead 42.9 to 54.1/27.0 to 33.9 ps (SS/FF)
+eco-fd9a760069,eco,65276,29349,54.8,6.1,0.0,7.0,,0,ECO round: setup 24.9 to 6.1 ps  hold -53.4 to 7.0 ps  limit violations 0 to 0  431 nets changed  12 hold cells on 1 ends; core_clk insertion 276.6/186.8 ps; skew 63.7/46.0 ps; SRAM lead 42.9 to 54.1/27.0 to 33.9 ps (SS/FF)
+trim-775da399f2,trim,,,,,,,,,lanes centred at FF in round 3: fwd_clk[0] 71.15 um  setup 0.3 ps  hold 0.3 ps; fwd_clk[1] 55.34 um  setup 0.5 ps  hold 0.3 ps
+final-aac1653d76,final,65276,29349,54.8,6.1,0.0,7.0,,0,database and DEF for sign-off; core_clk insertion 276.6/186.8 ps; skew 63.7/46.0 ps; SRAM lead 42.9 to 54.1/27.0 to 33.9 ps (SS/FF)
+cts-b22ac7af9b,cts,64788,29307,54.7,26.0,0.0,-41.2,,,692 hold cells (0 scan_link  17 register  670 bank_input  5 port  0 logic); scan links across leaves 7306 before and 788 after stitching again; core_clk insertion 311.7/210.9 ps; skew 68.2/50.2 ps; SRAM lead 40.2 to 57.3/24.5 to 40.7 ps (SS/FF)
+route-592b8e24f8,route,65494,29365,54.8,24.7,0.0,-49.3,0,0,0 gcell edges over the reduced capacity; none over the tracks; 699 hold cells (0 scan_link  632 register  67 bank_input  0 port  0 logic); forwarded clock wire 70.05 and 70.29 um; core_clk insertion 284.6/186.6 ps; skew 66.5/45.1 ps; SRAM lead 35.2 to 55.2/26.3 to 33.9 ps (SS/FF)
+eco-f6a547fda8,eco,65837,29392,54.8,12.6,0.0,7.0,,0,ECO round: setup 24.7 to 12.6 ps  hold -49.3 to 7.0 ps  limit violations 0 to 0  478 nets changed  11 hold cells on 1 ends; core_clk insertion 284.6/186.6 ps; skew 66.5/45.1 ps; SRAM lead 35.2 to 55.2/26.3 to 33.9 ps (SS/FF)
+trim-3bff7ebf1f,trim,,,,,,,,,lanes centred at FF in round 4: fwd_clk[0] 81.10 um  setup -0.2 ps  hold -0.1 ps; fwd_clk[1] 66.24 um  setup -0.5 ps  hold -0.0 ps
+final-d47b8d9037,final,65837,29392,54.8,12.6,0.0,7.0,,0,database and DEF for sign-off; core_clk insertion 284.6/186.6 ps; skew 66.5/45.1 ps; SRAM lead 35.2 to 55.2/26.3 to 33.9 ps (SS/FF)
