@@ -27,12 +27,15 @@ include tb/bench.mk
 # Every stage from a clean checkout to the hand-off views, then the sign-off
 # and the project's own checks of the targets that it does not measure, on
 # the parasitics that the sign-off run extracted
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
+# the record check compares later runs with, after a change that moves them.
 SIGNOFF_DIR = build/signoff/$(DESIGN_TOP)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef \
 		CHECK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
 	exit $$status
