@@ -1,19 +1,23 @@
 Integration notes
 =================
 
-``felgueiras`` is a hard block of 264.222 by 203.310 um with its own power
+``felgueiras`` is a hard block of 266.49 by 204.93 um with its own power
 grid up to M9, one supply pair, four clock inputs and no analog pins. The
 baseband die holds four of them, one per antenna pair, and each block has its
 own subcarrier stream, AHB-Lite port, converter pins and supply bumps. What
 the ports do, the registers and the behaviour under reset are in
 :doc:`interface`. The floorplan and the clocking are in :doc:`plan`.
 
-The block is not signed off. The last whole sign-off run, signoff-2, failed
-on the converter lanes against the narrower window that the clocks'
-uncertainties leave (section "Converter interface" below) and on port
-entries that the locked limits lacked at the time. Every figure on this page
-comes from the layout of that run (stage run final-2) unless another run is
-named, and the figures will move when the block is built again.
+The block is not signed off. Its layout is that of the build final-3, on the
+outline frozen with the RTL, and every figure on this page comes from it
+unless another run is named. On this layout sign-off's timing check misses
+only the converter lanes, against the narrower window that the clocks'
+uncertainties leave (section "Converter interface" below). The whole
+sign-off run of the same commit is signoff-3, which builds the layout again
+from a clean checkout. The slack figures here were read by sign-off's timing
+check on final-3 itself, ahead of that run. Power, IR drop and sign-off's
+grid check have not yet been run on final-3, so section "Power" still gives
+the figures of signoff-2, made on the earlier layout of 264.3 by 203.3 um.
 
 Hand-off views
 --------------
@@ -89,14 +93,17 @@ slack that the project's constraints give.
 The parasitics are the file that ``FINAL_SPEF`` names. By default this is the
 final stage's extraction made the way sign-off makes it, with the via
 resistances, where the flow has one (``FINAL_RCX_SPEF``), and else the final
-stage's own. Sign-off's own extraction of the same layout is handed off
-with::
+stage's own. For final-3 this file and sign-off's own extraction of the same
+layout differ only in their date line. Sign-off's file can still be handed
+off with::
 
     make views FINAL_SPEF=build/signoff/felgueiras/parasitics/SS.spef
 
-The difference matters on the converter lanes. Without the via resistances
-the final stage read the worst lane setup at SS as -8.4 ps (final-2), where
-sign-off read -10.9 ps (signoff-2).
+The via resistances matter on the converter lanes. On the final stage's own
+extraction, which has none, the worst lane of final-3 reads -7.7 ps setup
+and -12.1 ps hold at SS, and its earliest edge falls 52.1 ps ahead of its
+forwarded clock, outside the specification's 50 ps. With them, the flow
+reads -10.6 and -8.7 ps and sign-off -10.5 and -8.6 ps.
 
 ``make views`` then reads every view back with ``scripts/check_views.py``:
 each port of the interface on its edge and layer in the abstract, the
@@ -114,16 +121,19 @@ from timing (seen with ``sta`` 3.1.0 and OpenROAD 26Q2 on these models).
 Every lane arc in the model starts at ``dac_clk``, so the multicycle paths of
 the block become clock-to-clock ones from ``dac_clk`` to each forwarded
 clock, 0 for setup and -1 for hold, rising to rising and falling to falling.
-Timed through the SS model with these constraints, the worst lane reads a
-few picoseconds better than in the block's own timing, so the lane figures
-below are the reference.
+Timed through the models of final-3 with these constraints, the block's
+driving cell on ``dac_clk`` and 10 fF loads, the worst lane reads -10.8 ps
+setup and -8.7 ps hold at SS, and -0.8 ps and -0.3 ps at FF. That is within
+0.3 ps of sign-off's timing of the block itself (section "Converter
+interface").
 
 Pins
 ----
 
 All signal pins are 0.024 by 0.084 um, flush with the outline, on M4 at the
 west and east edges and on M5 at the north and south edges. Positions are pin
-centres along the edge, from the lower left corner of the block.
+centres along the edge, from the lower left corner of the block, as the
+abstract of final-3 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -134,59 +144,59 @@ centres along the edge, from the lower left corner of the block.
      - position (um)
    * - west
      - M4
-     - ``sc_data[63:0]`` in
-     - y = 87.084 to 116.172
+     - ``sc_data[63:0]`` in, not in bit order
+     - y = 87.084 to 117.804
    * - west
      - M4
      - ``sc_valid`` in, ``sc_ready`` out, ``sc_slot[1:0]`` in
-     - y = 101.868, 101.964, 102.060 to 102.156
+     - y = 105.708, 104.268, 106.860 ([1]) and 106.668 ([0])
    * - west
      - M4
      - ``sc_sos`` in
-     - y = 109.740
+     - y = 98.028
    * - north
      - M5
      - ``ahb_haddr[11:0]`` in
-     - x = 234.636 to 240.396
+     - x = 235.788 to 236.652 ([11:2]), 241.452 ([1]), 241.548 ([0])
    * - north
      - M5
      - ``ahb_hwdata[31:0]`` in, ``ahb_hrdata[31:0]`` out
-     - x = 238.860 to 242.604, 235.596 to 238.572
+     - x = 240.012 to 243.756, 236.748 to 239.724
    * - north
      - M5
      - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``, ``ahb_hsize[2:0]``,
        ``ahb_hwrite`` in
-     - x = 240.012, 239.916, 240.108 and 261.324, 240.492 to 240.684,
-       242.700
+     - x = 241.164, 241.068, 241.260 ([1]) and 264.396 ([0]), 241.644 to
+       241.836, 243.852
    * - north
      - M5
      - ``ahb_hprot[3:0]``, ``ahb_hburst[2:0]`` in (not read)
-     - x = 261.420 to 262.860, 262.956 to 263.148
+     - x = 264.492 to 265.164, 265.260 to 265.452
    * - north
      - M5
      - ``ahb_hreadyout``, ``ahb_hresp`` out
-     - x = 238.668, 238.764
+     - x = 239.820, 239.916
    * - north
      - M5
      - ``hclk``, ``hresetn`` in
-     - x = 242.796, 242.892
+     - x = 243.948, 244.044
    * - east
      - M4
      - ``dac_rst_n`` in, then the converter pins in the order given below
-     - y = 89.196, then 92.076 to 111.276 at 0.96 um pitch
+     - y = 89.964, then 92.844 to 112.044 at 0.96 um pitch
    * - south
      - M5
      - ``scan_in[7:0]`` in
-     - x = 127.308 to 130.668, 0.48 um pitch
+     - x = 128.460 to 131.820, 0.48 um pitch
    * - south
      - M5
      - ``core_rst_n``, ``scan_clk``, ``core_clk``, ``scan_mode``,
        ``scan_en`` in
-     - x = 131.148, 131.628, 132.108, 132.588, 133.068
+     - x = 132.300, 132.780, 133.260, 133.740, 134.220
    * - south
      - M5
      - ``scan_out[7:0]`` out
-     - x = 133.548 to 136.908, 0.48 um pitch
+     - x = 134.700 to 138.060, 0.48 um pitch
    * - top
      - M9
      - ``VDD``, ``VSS``
@@ -215,19 +225,19 @@ Clocks
      - radio-unit PLL
      - 1,000 ps
      - 30 ps, 10 ps
-     - 274.1 ps, 183.0 ps (skew 65.3 ps, 42.3 ps)
+     - 287.2 ps, 189.3 ps (skew 68.6 ps, 47.7 ps)
    * - hclk
      - ``hclk``, north
      - bus fabric, asynchronous to the rest
      - 4,000 ps
      - 120 ps, 10 ps
-     - 128.1 ps, 83.1 ps
+     - 128.1 ps, 83.6 ps
    * - dac_clk
      - ``dac_clk``, east
      - converter subsystem, asynchronous to the rest
      - 2,034.5 ps
      - 61 ps, 10 ps
-     - 153.0 ps, 95.0 ps
+     - 152.8 ps, 97.2 ps
    * - fwd_clk0, fwd_clk1
      - generated at ``fwd_clk[0]``, ``fwd_clk[1]``
      - ``dac_clk``, combinational, divided by one
@@ -242,9 +252,11 @@ Clocks
      -
 
 The insertion delays are the latest arrival at the flops of each clock, and
-the skew the spread of all arrivals (signoff-2 for core_clk and dac_clk,
-final-2 for hclk). The timing models give these delays in their clock tree
-tables, so the chip can balance its own tree to them.
+the skew the spread of all arrivals. For core_clk and dac_clk they come from
+the project's clock check (``make check-clocks``) on final-3 with sign-off's
+extraction, and for hclk, which that check leaves out, from the final stage's
+report. The timing models give these delays in their clock tree tables, so
+the chip can balance its own tree to them.
 
 The 20 output multiplexers of the converter interface take their select
 straight from the ``dac_clk`` pin, ahead of the scan multiplexer, so the duty
@@ -305,32 +317,33 @@ as leaving 650 ps after their clock.
 
    * - ports
      - budget at the block pins, from the core_clk edge at the block pin
-     - slack in the block, SS and FF (signoff-2)
+     - slack in the block, SS and FF (final-3)
    * - ``sc_data[63:0]``, ``sc_slot[1:0]``, ``sc_sos``, ``sc_valid``
      - arrive no later than 1,000 ps (input delay -max 1000) and no earlier
        than 350 ps (-min 350)
-     - setup +12.4 ps and +34.3 ps, hold +200.2 ps and +219.6 ps
+     - setup +29.6 ps and +40.7 ps, hold +183.6 ps and +213.6 ps
    * - ``sc_ready``
      - leaves no later than 700 ps (output delay -max 300) and no earlier
        than 350 ps (-min -350)
-     - setup +18.3 ps and +233.1 ps, hold +189.3 ps and +8.8 ps
+     - setup +17.0 ps and +240.4 ps, hold +187.1 ps and +4.3 ps
 
-The slacks were read on the layout of signoff-2 with sign-off's parasitics,
-one corner a session, with the project's constraints. The capture flops of
-``sc_data`` hold the block's worst setup path, so the chip must keep to the
-budget exactly. It must clock the precoder 350 ps after ``core_clk``
-reaches the block pin, and the precoder's clock-to-output and the route
-across the die must together stay within 650 ps at SS. ``sc_ready`` reaches
-the precoder with 650 ps, less the precoder's setup time, for its route. Where
-the chip's tree cannot hold the 350 ps, the chip times the stream itself with
-the timing model, whose setup and hold tables at these pins count from the
-clock at the block pin.
+The slacks were read by sign-off's timing check on the layout of final-3
+with sign-off's parasitics, one corner a session, with the project's
+constraints. The ready flop and the capture flops of the stream hold the
+block's worst core_clk setup ends, and ``sc_ready`` keeps only 4.3 ps of
+hold at FF, so the chip must keep to the budget exactly. It must clock the
+precoder 350 ps after ``core_clk`` reaches the block pin, and the
+precoder's clock-to-output and the route across the die must together stay
+within 650 ps at SS. ``sc_ready`` reaches the precoder with 650 ps, less
+the precoder's setup time, for its route. Where the chip's tree cannot hold
+the 350 ps, the chip times the stream itself with the timing model, whose
+setup and hold tables at these pins count from the clock at the block pin.
 
 The AHB-Lite port has 1.8 ns for the fabric on each side of the 4 ns hclk
 period, for inputs and outputs alike, with hold at 0 ps. These budgets count
 from the mean arrival of hclk at the block's registers, and the written
 constraints name the register. The block leaves them more than 1.2 ns of
-setup slack.
+setup slack at SS (1,214 ps at ``ahb_hrdata[0]``).
 
 Converter interface
 -------------------
@@ -371,13 +384,13 @@ four frames are in the FIFO. The forwarded clocks run whenever the dac_clk
 domain is out of reset. An empty FIFO sends an all-zero sample with the
 frame lane as usual and sets ``STATUS.UNDERFLOW``.
 
-The figures below are those of the lane report of the signed-off database,
-made on the layout of signoff-2 with sign-off's parasitics for SS and FF.
-Skew is the lane's edge at its pin less its forwarded clock's edge, earliest
-and latest over the lanes and frame of the antenna, with the 5% derates and
-an ideal ``dac_clk``. The specification allows ±50 ps. The clocks' 61 ps
-setup and 10 ps hold uncertainty leave a window of -40 to -11 ps, which the
-sign-off timing check judges.
+The figures below are those of the project's lane report
+(``make check-lanes``) on the layout of final-3, with sign-off's parasitics
+for SS and FF. Skew is the lane's edge at its pin less its forwarded clock's
+edge, earliest and latest over the lanes and frame of the antenna, with the
+5% derates and an ideal ``dac_clk``. The specification allows ±50 ps. The
+clocks' 61 ps setup and 10 ps hold uncertainty leave a window of -40 to
+-11 ps, which the sign-off timing check judges.
 
 .. list-table::
    :header-rows: 1
@@ -391,66 +404,70 @@ sign-off timing check judges.
    * - SS
      - 0
      - rising
-     - -44.6 to -2.1
+     - -43.4 to -0.9
      - met
      - missed at both ends
    * - SS
      - 0
      - falling
-     - -47.5 to -3.5
+     - -47.2 to -3.9
      - met
      - missed at both ends
    * - SS
      - 1
      - rising
-     - -42.6 to -0.3
+     - -44.6 to -1.6
      - met
      - missed at both ends
    * - SS
      - 1
      - falling
-     - -45.6 to -1.8
+     - -48.0 to -5.0
      - met
      - missed at both ends
    * - FF
      - 0
      - rising
-     - -34.6 to -10.8
+     - -35.1 to -11.2
      - met
-     - missed by 0.2 ps at the late end
+     - met
    * - FF
      - 0
      - falling
-     - -38.6 to -11.7
+     - -39.8 to -13.1
      - met
      - met
    * - FF
      - 1
      - rising
-     - -32.7 to -9.1
+     - -35.0 to -10.7
      - met
-     - missed by 1.9 ps at the late end
+     - missed by 0.3 ps at the late end
    * - FF
      - 1
      - falling
-     - -36.8 to -10.1
+     - -39.6 to -13.0
      - met
-     - missed by 0.9 ps at the late end
+     - met
 
 The forwarded clocks' duty cycle at the pins is 49.0 to 51.0% at SS and 49.5
-to 50.6% at FF, within the specification's 45 to 55%. Sign-off reads the
-window misses as slack of -10.9 ps for setup and -7.8 ps for hold at SS, and
--2.1 ps for setup at FF (signoff-2). They stay open for the cause that the
-run record lanes-study gives. The path from the ``dac_clk`` pin to a lane pin
-takes about 85 ps at SS, and its derates and pin-capacitance ranges alone
-spread more than the 29 ps window.
+to 50.7% at FF, within the specification's 45 to 55%. Sign-off's timing
+check on final-3 reads the window misses as slack of -10.5 ps for setup and
+-8.6 ps for hold at SS, -3.7 ps and -3.0 ps at TT, and -0.5 ps and -0.15 ps
+at FF. At SS they stay open for the cause that the run record lanes-study
+gives. The path from the ``dac_clk`` pin to a lane pin takes about 85 ps at
+SS, and its derates and pin-capacitance ranges alone spread more than the
+29 ps window. At FF the lane trim stage centres each antenna's window by the
+drawn length of its forwarded clock's port net, 81.10 um for ``fwd_clk[0]``
+and 66.24 um for ``fwd_clk[1]`` in final-3, and the centred windows are
+still 0.3 ps and 0.6 ps short (run record final-3).
 
 The converter's receiver can rely on the following at the block pins. No
 lane or frame changes after its forwarded clock's edge, and none more than
-47.5 ps before it at SS or 38.6 ps before it at FF. A bit lasts at least
-997 ps at SS (49.0% of 2,034.5 ps) and 1,007 ps at FF. Sampling a quarter
-bit time (254 ps) after each edge therefore leaves at least 254 ps before
-the sample and 695 ps after it at SS, and 263 ps and 714 ps at FF. The
+48.0 ps before it at SS or 39.8 ps before it at FF. A bit lasts at least
+997 ps at SS (49.04% of 2,034.5 ps) and 1,006 ps at FF (49.48%). Sampling a
+quarter bit time (254 ps) after each edge therefore leaves at least 255 ps
+before the sample and 695 ps after it at SS, and 264 ps and 712 ps at FF. The
 chip's routes, the package and the board spend from these margins, so the
 lanes of each antenna should be routed as a matched group with their
 forwarded clock.
@@ -476,19 +493,20 @@ crossing of the same net.
      - 21, vertical
      - 1.6 um, 12.5 um
      - x = 8.53 um
-     - y = 1.071 to 202.239 um
+     - y = 1.071 to 203.859 um
    * - ``VSS``
      - M9
      - 21, vertical
      - 1.6 um, 12.5 um
      - x = 2.28 um
-     - y = 1.071 to 202.239 um
+     - y = 1.071 to 203.880 um
 
 The static drop was judged with each rail fed from bumps on a 50 um array.
 Each bump is a 16 um pad over two straps of its rail, fed at three points
 6 um apart on each strap. These are the feed points of the sign-off
-configuration for the layout of signoff-2, and the chip's bump map must put
-its bumps there, or the drop figures below no longer hold.
+configuration. Written again from the DEF of final-3, they are the same as
+for the layout of signoff-2, and the chip's bump map must put its bumps
+there, or the drop figures below no longer hold.
 
 .. list-table::
    :header-rows: 1
@@ -509,13 +527,15 @@ its bumps there, or the drop figures below no longer hold.
 The drops of the block and of the levels above it add, and the
 specification allows 2% per rail in all. The block's own static drop, at the
 workload's power and the 0.7 V typical supply, leaves the rest for the
-bumps, the package and the chip's grid:
+bumps, the package and the chip's grid. The drops below were computed by
+signoff-2 on its layout, not on final-3, and will be replaced by those of
+signoff-3:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (signoff-2)
+     - block's drop (signoff-2, estimate)
      - specification
      - left for the levels above
    * - VDD
@@ -530,8 +550,9 @@ bumps, the package and the chip's grid:
 VSS binds. Its first bump row lies 37.5 um from the south edge (pdn-1).
 
 The block draws 86.8 mW at the typical corner on the testbench's workload
-run at 1.0 GHz (signoff-2). This is an estimate, because the SRAMs have
-typical-only views and their power is assumed as the specification gives
+run at 1.0 GHz. This figure too is signoff-2's, on its layout, until
+signoff-3 gives the power of final-3. It is an estimate, because the SRAMs
+have typical-only views and their power is assumed as the specification gives
 it: 4 mW for each of the six 256x256 banks and 1.5 mW for the twiddle RAM,
 25.5 mW of the total. Four blocks draw about 347 mW on the same estimate.
 The drop figures rest on the same assumption.
@@ -552,7 +573,7 @@ outline, and its pins are flush with it.
        clock trees and the lower grid here, so the chip places and routes
        nothing over it on these layers.
    * - M8
-     - blocked under the block's 32 horizontal straps (1.6 um wide, VDD and
+     - blocked under the block's 33 horizontal straps (1.6 um wide, VDD and
        VSS alternating 6.25 um apart). The 4.65 um gaps between them are
        free.
    * - M9

@@ -468,7 +468,7 @@ Slot 2 lies against the south edge in the west column. The two columns are
 Middle band
 ~~~~~~~~~~~
 
-The band carries the subcarrier bus from the west pins (87.1 to 116.2 um on
+The band carries the subcarrier bus from the west pins (87.1 to 117.8 um on
 the west edge) to the input packers, and each slot's 256-bit load word from
 there to its channel mouth. At 33 um it is too low for the 42 um twiddle
 RAM, which needs 50 um to leave routing past it.
