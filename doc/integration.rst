@@ -15,9 +15,8 @@ only the converter lanes, against the narrower window that the clocks'
 uncertainties leave (section "Converter interface" below). The whole
 sign-off run of the same commit is signoff-3, which builds the layout again
 from a clean checkout. The slack figures here were read by sign-off's timing
-check on final-3 itself, ahead of that run. Power, IR drop and sign-off's
-grid check have not yet been run on final-3, so section "Power" still gives
-the figures of signoff-2, made on the earlier layout of 264.3 by 203.3 um.
+check on final-3 itself, ahead of that run, and signoff-3 read the same.
+The power and IR drop figures are signoff-3's.
 
 Hand-off views
 --------------
@@ -527,34 +526,31 @@ there, or the drop figures below no longer hold.
 The drops of the block and of the levels above it add, and the
 specification allows 2% per rail in all. The block's own static drop, at the
 workload's power and the 0.7 V typical supply, leaves the rest for the
-bumps, the package and the chip's grid. The drops below were computed by
-signoff-2 on its layout, not on final-3, and will be replaced by those of
-signoff-3:
+bumps, the package and the chip's grid. The drops below are signoff-3's:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (signoff-2, estimate)
+     - block's drop (signoff-3, estimate)
      - specification
      - left for the levels above
    * - VDD
-     - 1.10% (7.7 mV)
+     - 1.15% (8.05 mV)
      - 2% (14 mV)
-     - 0.90% (6.3 mV)
+     - 0.85% (5.95 mV)
    * - VSS
-     - 1.47% (10.3 mV)
+     - 1.23% (8.6 mV)
      - 2% (14 mV)
-     - 0.53% (3.7 mV)
+     - 0.77% (5.4 mV)
 
 VSS binds. Its first bump row lies 37.5 um from the south edge (pdn-1).
 
-The block draws 86.8 mW at the typical corner on the testbench's workload
-run at 1.0 GHz. This figure too is signoff-2's, on its layout, until
-signoff-3 gives the power of final-3. It is an estimate, because the SRAMs
-have typical-only views and their power is assumed as the specification gives
-it: 4 mW for each of the six 256x256 banks and 1.5 mW for the twiddle RAM,
-25.5 mW of the total. Four blocks draw about 347 mW on the same estimate.
+The block draws 87.1 mW at the typical corner on the testbench's workload
+run at 1.0 GHz (signoff-3). It is an estimate, because the SRAMs
+have typical-only views and their power is assumed: the specification's
+4 mW for each of the six 256x256 banks and 1.5 mW for the twiddle RAM, with
+what their Liberty views state, 43.8 mW of the total in sign-off's count. Four blocks draw about 348 mW on the same estimate.
 The drop figures rest on the same assumption.
 
 Keep-outs
