@@ -36,7 +36,9 @@ lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 set center_x [expr {($core_lx + $core_ux) / 2.0}]
 set center_y [expr {($core_ly + $core_uy) / 2.0}]
-set tolerance 0.1
+# A macro asks for 0.1 um inside the core edge and then moves onto its M4
+# track, up to 0.024 um more.
+set tolerance 0.15
 
 # Outline
 set faults {}
