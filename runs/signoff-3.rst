@@ -97,7 +97,10 @@ at FF) and the hold into every SRAM input, which is 14.6 ps or more at FF.
 What was not checked
 --------------------
 
-The notes of the run say what its checks left out: the DRC deck ran on 114
+The clean checkout stood in a folder without the locked limits beside it,
+so the lock check had nothing to compare (N/A); ``make test`` in the working
+copy compared them and passed. The notes of the run say what its checks
+left out: the DRC deck ran on 114
 of the die's 567 windows, 644 of 55,753 compare points of the RTL check rest
 on 20,000 random cycles, the fakerams have typical timing views only and no
 layout, ASAP7 has no LVS deck, the shift mode was not searched for
