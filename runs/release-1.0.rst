@@ -77,6 +77,15 @@ into the SRAMs), utilization 54.2% in a 1.300 to 1 die, SLVT 11.3%, no
 unknown control output after any reset, and all eight scan chains
 shifting.
 
+After the release
+-----------------
+
+The floorplan check that CI runs failed on the final-3 placement, because
+the macros now stand 0.12 um inside the core edge against its 0.1 um
+tolerance. Its tolerance was widened to 0.15 um in ``47080fc``, after the
+release commit, so CI fails that step at ``v1.0`` itself and passes from
+that commit on. Nothing that the layout or sign-off reads changed.
+
 Against the README
 ------------------
 
