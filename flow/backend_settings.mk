@@ -35,6 +35,11 @@ export SRAM_CLOCK_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASA
 # CONVERTER_BUFFER follows each output at its port, and DAC_TREE_BUFFER
 # takes the launch flops' tree off the dac_clk port net. SELECT_BUFFER must
 # stay empty, because the select phases take dac_clk straight from its pin.
+# FORWARDED_SELECT_PIN is the pin of each forwarded clock's first NAND2
+# that takes its select phase: its rising arc is about 1.2 ps (FF) and 2 ps
+# (SS) faster than pin A's at the select's slew, and its falling arc the
+# same, which moves the clock's falling edge earlier against its rising one
+# (runs/final-4.rst).
 # FORWARDED_CLOCK_WIRE is the least length in um of the port net of
 # fwd_clk[0] and of fwd_clk[1], which the router draws out with turns of
 # wire on FORWARDED_CLOCK_LAYERS. The upper layers carry three fifths of the
@@ -50,14 +55,17 @@ export DAC_TREE_BUFFER = BUFx4f_ASAP7_75t_SL
 export CONVERTER_LAYERS = M2-M3
 export FORWARDED_CLOCK_LAYERS = M2-M3
 export FORWARDED_BUFFER_SETBACK = 8
+export FORWARDED_SELECT_PIN = B
 export FORWARDED_CLOCK_WIRE = 70 70
 export FORWARDED_CLOCK_WIRE_TOLERANCE = 0.5
 
 # Lane trim
 # A round ends the stage when both antennas' windows at FF are centred to
 # TRIM_TOLERANCE ps. The first step takes TRIM_SENSITIVITY ps of clock delay
-# per um of wire, and no step exceeds TRIM_MAX_STEP um.
-export TRIM_ROUNDS = 4
+# per um of wire, and no step exceeds TRIM_MAX_STEP um. The router draws a
+# length up to 0.6 um off the one asked, about 0.3 ps, so a window can take
+# more than four rounds to centre.
+export TRIM_ROUNDS = 6
 export TRIM_TOLERANCE = 0.25
 export TRIM_SENSITIVITY = 0.4
 export TRIM_MAX_STEP = 10

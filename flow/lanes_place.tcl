@@ -188,6 +188,50 @@ set tree_buffer [insert_buffer -buffer_cell $::env(DAC_TREE_BUFFER) -load_pins $
     -buffer_name dac_tree_buffer -net_name dac_tree]
 set phase_nets [lmap cell $phase_cells {get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]}]
 
+# Select pin of the forwarded clocks
+# A lane falls slower than it rises, through either select phase, so at each
+# dac_clk edge its two edges straddle a point that lies later than the
+# forwarded clock's rising edge and earlier than its falling one, which
+# follow the select buffer. The setup check binds at the rising edge and the
+# hold check at the falling one, and that offset is spent twice. The first
+# NAND2 of each forwarded clock takes its select on FORWARDED_SELECT_PIN:
+# pin B's rising arc is faster than pin A's at the select's slew and its
+# falling arc the same, so the clock's falling edge comes earlier against its
+# rising one. The NAND2 is symmetric in its inputs, so the logic is the same.
+set select_pin $::env(FORWARDED_SELECT_PIN)
+if {$select_pin ni {A B}} {
+    error "lanes: FORWARDED_SELECT_PIN is '$select_pin', neither A nor B"
+}
+set phase_db_nets [lmap net $phase_nets {sta::sta_to_db_net $net}]
+foreach antenna {0 1} {
+    set gate {}
+    foreach inst [dict get $output_cells fwd_clk\[$antenna\]] {
+        if {[string match *.u_nand_fall [$inst getName]]} {
+            set gate $inst
+        }
+    }
+    if {$gate eq ""} {
+        error "lanes: fwd_clk\[$antenna\] has no u_nand_fall"
+    }
+    set pin_a [$gate findITerm A]
+    set pin_b [$gate findITerm B]
+    set net_a [$pin_a getNet]
+    set net_b [$pin_b getNet]
+    set on_select [expr {$net_a in $phase_db_nets ? "A" : ($net_b in $phase_db_nets ? "B" : "")}]
+    if {$on_select eq ""} {
+        error "lanes: [$gate getName] takes no select phase"
+    }
+    if {$on_select ne $select_pin} {
+        $pin_a disconnect
+        $pin_b disconnect
+        $pin_a connect $net_b
+        $pin_b connect $net_a
+    }
+    if {[[$gate findITerm $select_pin] getNet] ni $phase_db_nets} {
+        error "lanes: [$gate getName] does not take its select on pin $select_pin"
+    }
+}
+
 # Rows and sites
 # A cell is placed, fixed, with its east edge at or west of the given x,
 # clear of the taps, the end caps and the cells placed before it. Taps and

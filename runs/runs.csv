@@ -75,3 +75,8 @@ route-592b8e24f8,route,65494,29365,54.8,24.7,0.0,-49.3,0,0,0 gcell edges over th
 eco-f6a547fda8,eco,65837,29392,54.8,12.6,0.0,7.0,,0,ECO round: setup 24.7 to 12.6 ps  hold -49.3 to 7.0 ps  limit violations 0 to 0  478 nets changed  11 hold cells on 1 ends; core_clk insertion 284.6/186.6 ps; skew 66.5/45.1 ps; SRAM lead 35.2 to 55.2/26.3 to 33.9 ps (SS/FF)
 trim-3bff7ebf1f,trim,,,,,,,,,lanes centred at FF in round 4: fwd_clk[0] 81.10 um  setup -0.2 ps  hold -0.1 ps; fwd_clk[1] 66.24 um  setup -0.5 ps  hold -0.0 ps
 final-d47b8d9037,final,65837,29392,54.8,12.6,0.0,7.0,,0,database and DEF for sign-off; core_clk insertion 284.6/186.6 ps; skew 66.5/45.1 ps; SRAM lead 35.2 to 55.2/26.3 to 33.9 ps (SS/FF)
+cts-fc4144294e,cts,64788,29307,54.7,26.0,0.0,-41.2,,,692 hold cells (0 scan_link  17 register  670 bank_input  5 port  0 logic); scan links across leaves 7306 before and 788 after stitching again; core_clk insertion 311.7/210.9 ps; skew 68.2/50.2 ps; SRAM lead 40.2 to 57.3/24.5 to 40.7 ps (SS/FF)
+route-d88b2d6636,route,65494,29365,54.8,24.4,0.0,-49.1,0,0,0 gcell edges over the reduced capacity; none over the tracks; 699 hold cells (0 scan_link  632 register  67 bank_input  0 port  0 logic); forwarded clock wire 70.05 and 70.14 um; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
+eco-3d935b58c5,eco,65802,29390,54.8,14.1,0.0,6.3,,0,ECO round: setup 24.4 to 14.1 ps  hold -49.1 to 6.3 ps  limit violations 0 to 0  474 nets changed  11 hold cells on 1 ends; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
+trim-db49d25d00,trim,,,,,,,,,lanes centred at FF in round 5: fwd_clk[0] 84.12 um  setup 0.6 ps  hold 0.6 ps; fwd_clk[1] 68.76 um  setup 0.7 ps  hold 0.4 ps
+final-e1cdea1498,final,65802,29390,54.8,14.1,0.0,6.3,,0,database and DEF for sign-off; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)

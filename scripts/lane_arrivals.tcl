@@ -15,7 +15,21 @@ set data_gates [get_cells -hier {*u_nand_fall *u_nand_rise} -filter "ref_name =~
 if {[llength $data_gates] != 40} {
     error "expected 40 DDR data gates, found [llength $data_gates]"
 }
-set_disable_timing -from B -to Y $data_gates
+# The select reaches a data gate on pin A, or on the pin that the flow gave
+# a forwarded clock's first gate, so the arc cut is the other one.
+foreach gate $data_gates {
+    set data_pins {}
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver] || ![string match *u_select_* [get_full_name [get_cells -of_objects $driver]]]} {
+            lappend data_pins $pin
+        }
+    }
+    if {[llength $data_pins] != 1} {
+        error "[get_full_name $gate] has [llength $data_pins] inputs that no select phase drives, not one"
+    }
+    set_disable_timing -from [get_property [lindex $data_pins 0] lib_pin_name] -to Y $gate
+}
 
 proc edge_times {arrivals key} {
     if {![dict exists $arrivals $key]} {
