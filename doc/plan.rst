@@ -511,7 +511,10 @@ East column
 The converter pins are centred on the east edge at 0.96 um pitch, with
 dac_clk in the middle and each antenna's lanes either side of its forwarded
 clock. The FIFO, the dac_clk domain and the launch flop pairs with their
-output muxes sit right behind them. The AHB pins, hclk and hresetn enter the
+output muxes sit right behind them. In the layout each forwarded clock's
+first NAND2 takes its select on pin B, whose faster rising arc brings the
+clock's falling edge into line with its rising one against the lanes (run
+record final-4). The AHB pins, hclk and hresetn enter the
 north edge over the east column, and the hclk side of the register file is
 held to the 40 um below them.
 
