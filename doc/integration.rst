@@ -8,15 +8,15 @@ own subcarrier stream, AHB-Lite port, converter pins and supply bumps. What
 the ports do, the registers and the behaviour under reset are in
 :doc:`interface`. The floorplan and the clocking are in :doc:`plan`.
 
-The block is not signed off. Its layout is that of the build final-3, on the
+The block is not signed off. Its layout is that of the build final-4, on the
 outline frozen with the RTL, and every figure on this page comes from it
 unless another run is named. On this layout sign-off's timing check misses
-only the converter lanes, against the narrower window that the clocks'
-uncertainties leave (section "Converter interface" below). The whole
-sign-off run of the same commit is signoff-3, which builds the layout again
-from a clean checkout. The slack figures here were read by sign-off's timing
-check on final-3 itself, ahead of that run, and signoff-3 read the same.
-The power and IR drop figures are signoff-3's.
+only the converter lanes at SS and TT, against the narrower window that the
+clocks' uncertainties leave (section "Converter interface" below). The whole
+sign-off run of the same commit is signoff-4, which builds the layout again
+from a clean checkout and gave exactly the layout of final-4. The slack
+figures here are those of sign-off's timing check in signoff-4, and the
+power and IR drop figures are signoff-4's as well.
 
 Hand-off views
 --------------
@@ -92,17 +92,17 @@ slack that the project's constraints give.
 The parasitics are the file that ``FINAL_SPEF`` names. By default this is the
 final stage's extraction made the way sign-off makes it, with the via
 resistances, where the flow has one (``FINAL_RCX_SPEF``), and else the final
-stage's own. For final-3 this file and sign-off's own extraction of the same
+stage's own. For final-4 this file and sign-off's own extraction of the same
 layout differ only in their date line. Sign-off's file can still be handed
 off with::
 
     make views FINAL_SPEF=build/signoff/felgueiras/parasitics/SS.spef
 
 The via resistances matter on the converter lanes. On the final stage's own
-extraction, which has none, the worst lane of final-3 reads -7.7 ps setup
-and -12.1 ps hold at SS, and its earliest edge falls 52.1 ps ahead of its
+extraction, which has none, the worst lane of final-4 reads -6.4 ps setup
+and -11.1 ps hold at SS, and its earliest edge falls 51.1 ps ahead of its
 forwarded clock, outside the specification's 50 ps. With them, the flow
-reads -10.6 and -8.7 ps and sign-off -10.5 and -8.6 ps.
+reads -10.2 and -7.7 ps and sign-off -10.2 and -7.6 ps.
 
 ``make views`` then reads every view back with ``scripts/check_views.py``:
 each port of the interface on its edge and layer in the abstract, the
@@ -120,9 +120,9 @@ from timing (seen with ``sta`` 3.1.0 and OpenROAD 26Q2 on these models).
 Every lane arc in the model starts at ``dac_clk``, so the multicycle paths of
 the block become clock-to-clock ones from ``dac_clk`` to each forwarded
 clock, 0 for setup and -1 for hold, rising to rising and falling to falling.
-Timed through the models of final-3 with these constraints, the block's
-driving cell on ``dac_clk`` and 10 fF loads, the worst lane reads -10.8 ps
-setup and -8.7 ps hold at SS, and -0.8 ps and -0.3 ps at FF. That is within
+Timed through the models of final-4 with these constraints, the block's
+driving cell on ``dac_clk`` and 10 fF loads, the worst lane reads -10.5 ps
+setup and -7.6 ps hold at SS, and +0.28 ps and +0.34 ps at FF. That is within
 0.3 ps of sign-off's timing of the block itself (section "Converter
 interface").
 
@@ -132,7 +132,7 @@ Pins
 All signal pins are 0.024 by 0.084 um, flush with the outline, on M4 at the
 west and east edges and on M5 at the north and south edges. Positions are pin
 centres along the edge, from the lower left corner of the block, as the
-abstract of final-3 gives them.
+abstract of final-4 gives them.
 
 .. list-table::
    :header-rows: 1
@@ -224,19 +224,19 @@ Clocks
      - radio-unit PLL
      - 1,000 ps
      - 30 ps, 10 ps
-     - 287.2 ps, 189.3 ps (skew 68.6 ps, 47.7 ps)
+     - 286.0 ps, 188.9 ps (skew 68.1 ps, 47.5 ps)
    * - hclk
      - ``hclk``, north
      - bus fabric, asynchronous to the rest
      - 4,000 ps
      - 120 ps, 10 ps
-     - 128.1 ps, 83.6 ps
+     - 128.2 ps, 83.5 ps
    * - dac_clk
      - ``dac_clk``, east
      - converter subsystem, asynchronous to the rest
      - 2,034.5 ps
      - 61 ps, 10 ps
-     - 152.8 ps, 97.2 ps
+     - 153.2 ps, 97.5 ps
    * - fwd_clk0, fwd_clk1
      - generated at ``fwd_clk[0]``, ``fwd_clk[1]``
      - ``dac_clk``, combinational, divided by one
@@ -252,7 +252,7 @@ Clocks
 
 The insertion delays are the latest arrival at the flops of each clock, and
 the skew the spread of all arrivals. For core_clk and dac_clk they come from
-the project's clock check (``make check-clocks``) on final-3 with sign-off's
+the project's clock check (``make check-clocks``) on final-4 with sign-off's
 extraction, and for hclk, which that check leaves out, from the final stage's
 report. The timing models give these delays in their clock tree tables, so
 the chip can balance its own tree to them.
@@ -260,9 +260,9 @@ the chip can balance its own tree to them.
 The 20 output multiplexers of the converter interface take their select
 straight from the ``dac_clk`` pin, ahead of the scan multiplexer, so the duty
 cycle of ``dac_clk`` at the pin becomes the bit times at the converter pins.
-With an ideal 50% ``dac_clk`` the forwarded clocks leave with 49.0 to 51.0%
-at SS, so ``dac_clk`` must reach the pin with 46 to 54% to keep the
-forwarded clocks within the specification's 45 to 55%.
+With an ideal 50% ``dac_clk`` the forwarded clocks leave with 48.85 to
+50.92% at SS, so ``dac_clk`` must reach the pin with 46.2 to 54.0% to keep
+the forwarded clocks within the specification's 45 to 55%.
 
 In functional operation ``scan_mode``, ``scan_en``, ``scan_clk`` and
 ``scan_in[7:0]`` must be held low. The functional constraints and the timing
@@ -316,22 +316,22 @@ as leaving 650 ps after their clock.
 
    * - ports
      - budget at the block pins, from the core_clk edge at the block pin
-     - slack in the block, SS and FF (final-3)
+     - slack in the block, SS and FF (final-4)
    * - ``sc_data[63:0]``, ``sc_slot[1:0]``, ``sc_sos``, ``sc_valid``
      - arrive no later than 1,000 ps (input delay -max 1000) and no earlier
        than 350 ps (-min 350)
-     - setup +29.6 ps and +40.7 ps, hold +183.6 ps and +213.6 ps
+     - setup +29.2 ps and +40.6 ps, hold +184.1 ps and +213.7 ps
    * - ``sc_ready``
      - leaves no later than 700 ps (output delay -max 300) and no earlier
        than 350 ps (-min -350)
-     - setup +17.0 ps and +240.4 ps, hold +187.1 ps and +4.3 ps
+     - setup +18.6 ps and +241.9 ps, hold +186.0 ps and +3.2 ps
 
-The slacks were read by sign-off's timing check on the layout of final-3
-with sign-off's parasitics, one corner a session, with the project's
-constraints. The ready flop and the capture flops of the stream hold the
-block's worst core_clk setup ends, and ``sc_ready`` keeps only 4.3 ps of
-hold at FF, so the chip must keep to the budget exactly. It must clock the
-precoder 350 ps after ``core_clk`` reaches the block pin, and the
+The slacks were read by sign-off's timing check in signoff-4 on the layout
+of final-4 with sign-off's parasitics, one corner a session, with the
+project's constraints. The ready flop and the capture flops of the stream
+hold the block's worst core_clk setup ends, and ``sc_ready`` keeps only
+3.2 ps of hold at FF, so the chip must keep to the budget exactly. It must
+clock the precoder 350 ps after ``core_clk`` reaches the block pin, and the
 precoder's clock-to-output and the route across the die must together stay
 within 650 ps at SS. ``sc_ready`` reaches the precoder with 650 ps, less
 the precoder's setup time, for its route. Where the chip's tree cannot hold
@@ -342,7 +342,7 @@ The AHB-Lite port has 1.8 ns for the fabric on each side of the 4 ns hclk
 period, for inputs and outputs alike, with hold at 0 ps. These budgets count
 from the mean arrival of hclk at the block's registers, and the written
 constraints name the register. The block leaves them more than 1.2 ns of
-setup slack at SS (1,214 ps at ``ahb_hrdata[0]``).
+setup slack at SS (1,235 ps at ``ahb_hrdata[0]``).
 
 Converter interface
 -------------------
@@ -384,7 +384,7 @@ domain is out of reset. An empty FIFO sends an all-zero sample with the
 frame lane as usual and sets ``STATUS.UNDERFLOW``.
 
 The figures below are those of the project's lane report
-(``make check-lanes``) on the layout of final-3, with sign-off's parasitics
+(``make check-lanes``) on the layout of final-4, with sign-off's parasitics
 for SS and FF. Skew is the lane's edge at its pin less its forwarded clock's
 edge, earliest and latest over the lanes and frame of the antenna, with the
 5% derates and an ideal ``dac_clk``. The specification allows ±50 ps. The
@@ -403,70 +403,72 @@ clocks' 61 ps setup and 10 ps hold uncertainty leave a window of -40 to
    * - SS
      - 0
      - rising
-     - -43.4 to -0.9
+     - -45.2 to -1.8
      - met
      - missed at both ends
    * - SS
      - 0
      - falling
-     - -47.2 to -3.9
+     - -45.4 to -2.0
      - met
      - missed at both ends
    * - SS
      - 1
      - rising
-     - -44.6 to -1.6
+     - -46.8 to -3.1
      - met
      - missed at both ends
    * - SS
      - 1
      - falling
-     - -48.0 to -5.0
+     - -46.6 to -3.5
      - met
      - missed at both ends
    * - FF
      - 0
      - rising
-     - -35.1 to -11.2
+     - -36.7 to -12.1
      - met
      - met
    * - FF
      - 0
      - falling
-     - -39.8 to -13.1
+     - -39.0 to -12.2
      - met
      - met
    * - FF
      - 1
      - rising
-     - -35.0 to -10.7
+     - -37.2 to -12.1
      - met
-     - missed by 0.3 ps at the late end
+     - met
    * - FF
      - 1
      - falling
-     - -39.6 to -13.0
+     - -39.2 to -12.5
      - met
      - met
 
-The forwarded clocks' duty cycle at the pins is 49.0 to 51.0% at SS and 49.5
-to 50.7% at FF, within the specification's 45 to 55%. Sign-off's timing
-check on final-3 reads the window misses as slack of -10.5 ps for setup and
--8.6 ps for hold at SS, -3.7 ps and -3.0 ps at TT, and -0.5 ps and -0.15 ps
-at FF. At SS they stay open for the cause that the run record lanes-study
-gives. The path from the ``dac_clk`` pin to a lane pin takes about 85 ps at
-SS, and its derates and pin-capacitance ranges alone spread more than the
-29 ps window. At FF the lane trim stage centres each antenna's window by the
-drawn length of its forwarded clock's port net, 81.10 um for ``fwd_clk[0]``
-and 66.24 um for ``fwd_clk[1]`` in final-3, and the centred windows are
-still 0.3 ps and 0.6 ps short (run record final-3).
+The forwarded clocks' duty cycle at the pins is 48.9 to 50.9% at SS and 49.4
+to 50.6% at FF, within the specification's 45 to 55%. Sign-off's timing
+check in signoff-4 reads the window as slack of -10.2 ps for setup and
+-7.6 ps for hold at SS, -3.2 ps and -2.2 ps at TT, and +0.58 ps and
++0.39 ps at FF, where the window is met. At SS and TT the misses stay open
+for the cause that the run record lanes-study gives. The path from the
+``dac_clk`` pin to a lane pin takes about 85 ps at SS, and its derates and
+pin-capacitance ranges alone spread more than the 29 ps window. At FF the
+lane trim stage centres each antenna's window by the drawn length of its
+forwarded clock's port net, 84.12 um for ``fwd_clk[0]`` and 68.76 um for
+``fwd_clk[1]`` in final-4. Each forwarded clock's first NAND2 takes its
+select on pin B, which brings the clock's falling edge earlier against its
+rising one, so the centred windows hold at both edges (run record final-4).
 
 The converter's receiver can rely on the following at the block pins. No
 lane or frame changes after its forwarded clock's edge, and none more than
-48.0 ps before it at SS or 39.8 ps before it at FF. A bit lasts at least
-997 ps at SS (49.04% of 2,034.5 ps) and 1,006 ps at FF (49.48%). Sampling a
+46.8 ps before it at SS or 39.2 ps before it at FF. A bit lasts at least
+993 ps at SS (48.85% of 2,034.5 ps) and 1,004 ps at FF (49.35%). Sampling a
 quarter bit time (254 ps) after each edge therefore leaves at least 255 ps
-before the sample and 695 ps after it at SS, and 264 ps and 712 ps at FF. The
+before the sample and 692 ps after it at SS, and 266 ps and 710 ps at FF. The
 chip's routes, the package and the board spend from these margins, so the
 lanes of each antenna should be routed as a matched group with their
 forwarded clock.
@@ -503,9 +505,9 @@ crossing of the same net.
 The static drop was judged with each rail fed from bumps on a 50 um array.
 Each bump is a 16 um pad over two straps of its rail, fed at three points
 6 um apart on each strap. These are the feed points of the sign-off
-configuration. Written again from the DEF of final-3, they are the same as
-for the layout of signoff-2, and the chip's bump map must put its bumps
-there, or the drop figures below no longer hold.
+configuration. Written again from the DEF of final-4, they are the same as
+for the layouts of final-3 and signoff-2, and the chip's bump map must put
+its bumps there, or the drop figures below no longer hold.
 
 .. list-table::
    :header-rows: 1
@@ -526,13 +528,13 @@ there, or the drop figures below no longer hold.
 The drops of the block and of the levels above it add, and the
 specification allows 2% per rail in all. The block's own static drop, at the
 workload's power and the 0.7 V typical supply, leaves the rest for the
-bumps, the package and the chip's grid. The drops below are signoff-3's:
+bumps, the package and the chip's grid. The drops below are signoff-4's:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's drop (signoff-3, estimate)
+     - block's drop (signoff-4, estimate)
      - specification
      - left for the levels above
    * - VDD
@@ -547,7 +549,7 @@ bumps, the package and the chip's grid. The drops below are signoff-3's:
 VSS binds. Its first bump row lies 37.5 um from the south edge (pdn-1).
 
 The block draws 87.1 mW at the typical corner on the testbench's workload
-run at 1.0 GHz (signoff-3). It is an estimate, because the SRAMs
+run at 1.0 GHz (signoff-4). It is an estimate, because the SRAMs
 have typical-only views and their power is assumed: the specification's
 4 mW for each of the six 256x256 banks and 1.5 mW for the twiddle RAM, with
 what their Liberty views state, 43.8 mW of the total in sign-off's count. Four blocks draw about 348 mW on the same estimate.
