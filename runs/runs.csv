@@ -81,3 +81,4 @@ eco-3d935b58c5,eco,65802,29390,54.8,14.1,0.0,6.3,,0,ECO round: setup 24.4 to 14.
 trim-db49d25d00,trim,,,,,,,,,lanes centred at FF in round 5: fwd_clk[0] 84.12 um  setup 0.6 ps  hold 0.6 ps; fwd_clk[1] 68.76 um  setup 0.7 ps  hold 0.4 ps
 final-e1cdea1498,final,65802,29390,54.8,14.1,0.0,6.3,,0,database and DEF for sign-off; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
 signoff-4,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,whole sign-off of 44e265b from a clean checkout: SIGNOFF OPEN with 26 checks passed; open only the lane-window items at SS (setup -10.2 / hold -7.6 ps) and TT (-3.2 / -2.2 ps); FF lanes +0.58 / +0.39 ps
+release-1.1,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,signoff run --release on the signoff-4 build (release commit a21c9bf): SIGNOFF FAIL on slack alone; its four failing items are the four pending lane-window rows at SS and TT; 27 checks passed and record matched signoff-4
