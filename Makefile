@@ -2,24 +2,56 @@
 
 SHELL = /bin/bash
 
-DESIGN_TOP = felgueiras
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design to build: felgueiras, the three-slot block, or felgueiras4, its
+# four-slot derivative. Each has its own description, sign-off configuration,
+# outline and build folder, and both share the RTL and the constraints.
+# 'make felgueiras4-TARGET' makes TARGET for the derivative.
+DESIGN ?= felgueiras
+DESIGN_TOP = $(DESIGN)
+ifeq ($(DESIGN),felgueiras)
+DESIGN_JSON = design.json
+DESIGN_BUILD = build
+else
+DESIGN_JSON = designs/$(DESIGN).json
+DESIGN_BUILD = build/$(DESIGN)
+endif
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC_FUNC = constraints/felgueiras_func.sdc
 SDC_SHIFT = constraints/felgueiras_shift.sdc
-FLOW_DIR = build/flow
+FLOW_DIR = $(DESIGN_BUILD)/flow
+CHECKS_DIR = $(DESIGN_BUILD)/checks
 
 include flow/settings.mk
+include flow/$(DESIGN).mk
 include flow/flow.mk
 include tools/tools.mk
 
-SIGNOFF_CONFIG = signoff/felgueiras.toml
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 
-.PHONY: test early
+.PHONY: test early bench layout-checks
+SIGNOFF_JOBS ?=
+signoff_jobs = $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(signoff_jobs)
 
 early: $(PLACE_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
+
+# The bench alone, as sign-off runs it
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only design,bench $(signoff_jobs)
+
+# The layout chain that CI runs for felgueiras: placement, equivalence, early
+# sign-off and the floorplan check
+layout-checks:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory equiv
+	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory check-floorplan
+
+felgueiras4-%:
+	$(MAKE) --no-print-directory DESIGN=felgueiras4 $*
 include flow/backend.mk
 include flow/checks.mk
 include tb/bench.mk

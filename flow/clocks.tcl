@@ -57,7 +57,7 @@ proc place_fixed {inst x y} {
 }
 
 set x $root_x
-foreach cell [get_cells u_clocks.u_mux_core.*] {
+foreach cell [get_cells *u_clocks.u_mux_core.*] {
     set inst [$block findInst [get_full_name $cell]]
     place_fixed $inst $x $root_y
     set x [expr {([lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth]) / double($dbu)}]

@@ -104,7 +104,7 @@ if {[[odb_inst $root_mux] getPlacementStatus] ni {FIRM LOCKED}} {
     set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
     place_west_of [odb_inst $root_mux] $center_x $center_y
 }
-set clock_muxes [get_cells u_clocks.u_mux_*.u_mux]
+set clock_muxes [get_cells *u_clocks.u_mux_*.u_mux]
 if {[llength $clock_muxes] != 3} {
     error "clocks: expected 3 scan muxes, found [llength $clock_muxes]"
 }

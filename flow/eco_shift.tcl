@@ -117,7 +117,7 @@ proc lane_shift_hold {} {
 }
 
 set rounds {}
-set scan_clock_pin [get_pins u_clocks.u_mux_dac.u_mux/A1]
+set scan_clock_pin [get_pins *u_clocks.u_mux_dac.u_mux/A1]
 foreach round {1 2} {
     set lane_before [lane_shift_hold]
     if {$lane_before >= $::env(ECO_HOLD_MARGIN)} {

@@ -20,7 +20,7 @@ odb::dbBox_create $host \
     [ord::microns_to_dbu $core_uy]
 set members {}
 set data_pins {}
-foreach cell [get_cells u_regs.u_host.*] {
+foreach cell [get_cells *u_regs.u_host.*] {
     set name [get_full_name $cell]
     if {[dict exists $registers $name]} {
         lappend members $name

@@ -1,4 +1,4 @@
-# Layout settings of felgueiras, by stage
+# Layout settings of felgueiras and felgueiras4, by stage
 
 # Platform
 export PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -9,11 +9,8 @@ export MAX_ROUTING_LAYER = M7
 export SLVT_MAX_PERCENT = 25
 
 # Floorplan
-# The outline is frozen at RTL freeze (plan, RTL freeze): 4,895 sites by 751
-# rows of core inside a 1.08 um margin. CORE_UTILIZATION and the ratio size
-# the core only when DIE_AREA is empty.
-export DIE_AREA = 0 0 266.49 204.93
-export CORE_AREA = 1.08 1.08 265.41 203.85
+# Each design's outline is in flow/DESIGN.mk. CORE_UTILIZATION and the ratio
+# size the core only when DIE_AREA is empty.
 export CORE_UTILIZATION = 54
 export UTILIZATION_MARGIN = 5
 export CORE_ASPECT_RATIO = 1.3

@@ -209,7 +209,7 @@ set faults {}
 set root_y [expr {$core_ly + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
 set roots 0
 foreach inst [$block getInsts] {
-    if {![string match u_clocks.u_mux_core.* [string map {\\ {}} [$inst getName]]]} {
+    if {![string match *u_clocks.u_mux_core.* [string map {\\ {}} [$inst getName]]]} {
         continue
     }
     incr roots
@@ -230,7 +230,7 @@ set faults {}
 set register_low [expr {$core_uy - $::env(REGISTER_FILE_HEIGHT)}]
 set members 0
 foreach inst [$block getInsts] {
-    if {![string match u_regs.u_host.* [string map {\\ {}} [$inst getName]]]} {
+    if {![string match *u_regs.u_host.* [string map {\\ {}} [$inst getName]]]} {
         continue
     }
     incr members

@@ -50,7 +50,12 @@ module felg_xcheck_tb;
   wire dac1_frame;
   wire [1:0] fwd_clk;
 
-  felgueiras dut (
+  // The design under check: felgueiras, or the four-slot felgueiras4, as the
+  // build names it.
+`ifndef FELG_XCHECK_TOP
+`define FELG_XCHECK_TOP felgueiras
+`endif
+  `FELG_XCHECK_TOP dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .hclk(hclk),
