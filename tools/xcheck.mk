@@ -13,7 +13,7 @@ XCHECK_FILES = $(RTL_FILES) $(wildcard tb/models/*.v) tb/felg_xcheck_tb.sv
 .PHONY: check-xcheck
 check-xcheck:
 	@mkdir -p $(XCHECK_DIR)
-	@$(SIMULATE) --no-assert --top felg_xcheck_tb $(XCHECK_FILES) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
+	@$(SIMULATE) --no-assert -D FELG_XCHECK_TOP=$(DESIGN_TOP) --top felg_xcheck_tb $(XCHECK_FILES) > $(XCHECK_DIR)/sim.log 2>&1; status=$$?; \
 	sed -n '/^====/,/^xcheck:/p' $(XCHECK_DIR)/sim.log; \
 	grep -q "^xcheck: no control output is unknown" $(XCHECK_DIR)/sim.log && [ $$status -eq 0 ] \
 		|| { grep -m5 -i "error" $(XCHECK_DIR)/sim.log; echo "xcheck: failed, see $(XCHECK_DIR)/sim.log"; exit 1; }
