@@ -1,7 +1,9 @@
 release-1.0: the release run
 ============================
 
-Release 1.0 is commit ``0758018``, tagged ``v1.0``. Its design inputs (RTL,
+Release 1.0 is commit ``0758018``. The release was named by a tag ``v1.0`` on
+that commit, but the tag did not reach the repository, so the commit alone
+names it. Its design inputs (RTL,
 constraints, flow, settings, limits) are those of signoff-3's commit
 ``dd8c9f6``; it adds the figures that signoff-3 recorded for the record
 check and the layout pictures of its database.

@@ -1,7 +1,9 @@
 release-1.1: the release run
 ============================
 
-Release 1.1 is commit ``a21c9bf``, tagged ``v1.1``. Its design inputs (RTL,
+Release 1.1 is commit ``a21c9bf``. The release was named by a tag ``v1.1`` on
+that commit, but the tag did not reach the repository, so the commit alone
+names it. Its design inputs (RTL,
 constraints, flow, settings, limits) are those of signoff-4's commit
 ``44e265b``. It adds the records of final-4 and signoff-4, the figures that
 signoff-4 recorded for the record check, the routed picture and the
