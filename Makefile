@@ -50,6 +50,12 @@ layout-checks:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
+# Feed points of the drop analysis, from the power grid of the floorplan,
+# which the later stages keep
+.PHONY: power-sources
+power-sources: $(FLOORPLAN_DB)
+	python3 scripts/bump_sources.py $(FLOORPLAN_DIR)/$(DESIGN_TOP).def signoff/$(DESIGN).power.toml
+
 felgueiras4-%:
 	$(MAKE) --no-print-directory DESIGN=felgueiras4 $*
 include flow/backend.mk

@@ -1,13 +1,19 @@
 # Clock root of core_clk
 
 # core_clk climbs the south gap from its pin, and its scan mux, the root of
-# the core tree, sits at the top of the gap in the middle of the die. A soft
-# blockage keeps logic out of the spot, so that the root buffers of the tree
-# can go there too.
+# the core tree, sits at the top of the gap, or with CLOCK_ROOT_AT = centre
+# on in the band at the centre of the die, where four tiles are equally far.
+# A soft blockage keeps logic out of the spot, so that the root buffers of
+# the tree can go there too.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set root_x $center_x
 set root_y [expr {$core_ly + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
+if {$::env(CLOCK_ROOT_AT) eq "centre"} {
+    set root_y [expr {$center_y - $::env(CLOCK_ROOT_HALF_WIDTH)}]
+} elseif {$::env(CLOCK_ROOT_AT) ne "gap"} {
+    error "clocks: CLOCK_ROOT_AT is gap or centre, not $::env(CLOCK_ROOT_AT)"
+}
 set root_half $::env(CLOCK_ROOT_HALF_WIDTH)
 create_blockage -soft -region [list [expr {$root_x - $root_half}] [expr {$root_y - $::env(MACRO_ROWS_HALO_Y)}] \
     [expr {$root_x + $root_half}] [expr {$root_y + 2 * $root_half}]]

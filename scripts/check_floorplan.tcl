@@ -203,10 +203,14 @@ foreach inst [$block getInsts] {
 verdict keep-outs $faults
 
 # Clock root
-# The scan mux at the root of core_clk sits at the top of the south gap, in
-# the middle of the die.
+# The scan mux at the root of core_clk sits at the top of the south gap, or
+# at the centre of the die, as CLOCK_ROOT_AT says.
 set faults {}
-set root_y [expr {$core_ly + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
+if {$::env(CLOCK_ROOT_AT) eq "centre"} {
+    set root_y [expr {$center_y - $::env(CLOCK_ROOT_HALF_WIDTH)}]
+} else {
+    set root_y [expr {$core_ly + $bank_height + $::env(MACRO_ROWS_HALO_Y)}]
+}
 set roots 0
 foreach inst [$block getInsts] {
     if {![string match *u_clocks.u_mux_core.* [string map {\\ {}} [$inst getName]]]} {

@@ -28,8 +28,8 @@ BENCH_DEFINES = ["FELG_FOUR_SLOTS"]
 
 # Outline goal until the outline joins the locked limits: 54% utilization of
 # the placed cells, taps and macros at the first placement, 1.3 wide to 1 high
-# (plan, Four-slot derivative). None until that placement has been measured.
-DIE_AREA_GOAL_UM2 = None
+# (plan, Four-slot derivative).
+DIE_AREA_GOAL_UM2 = 70614
 
 
 def description(source):
