@@ -36,7 +36,7 @@ test:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants $(signoff_jobs)
 
 early: $(PLACE_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(DESIGN_TOP).def $(signoff_jobs)
 
 # The bench alone, as sign-off runs it
 bench:

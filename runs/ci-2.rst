@@ -1,0 +1,162 @@
+ci-2: the bench chain beside the layout chain
+=============================================
+
+CI ran its steps one after another, and the records put it at about
+40 minutes, well over the 20 it aims at. Four steps made up most of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - minutes
+     - record
+   * - mutants, in ``make test``, four jobs
+     - 17
+     - testbench notes, Runtime
+   * - synthesis to placement, six threads
+     - 8
+     - final-623164305a, Not run
+   * - early sign-off of the placed layout
+     - 8.5
+     - early-1
+   * - the two bench builds, about two minutes each
+     - 4
+     - testbench notes, Running it and Four slots
+   * - sum
+     - 37.5
+     -
+
+The bench runs, coverage and the equivalence check make up the rest.
+
+New layout
+----------
+
+The bench and the layout share nothing but the RTL, so ``.ci/run`` now runs
+them as two chains side by side, after the check that the generated
+felgueiras4 files are current:
+
+* bench chain: ``make test``, ``make bench-four-slots``,
+  ``make felgueiras4-bench``, each run whatever the one before gave;
+* layout chain: ``make place``, ``make equiv``, ``make early``,
+  ``make check-floorplan``, in that order, since each works on the placement
+  of the one before. After a failure the rest are listed as skipped.
+
+The layout chain gets 8 threads (``TOOL_THREADS``) where ``nproc`` gives 12
+or more, and half of them below that. The bench chain gets the rest as
+``SIGNOFF_JOBS`` and ``BENCH_JOBS``. Each step writes to its own log in
+``build/ci``, which is printed whole when the step ends (its last 40 lines on
+a failure) under a lock, so that the chains' outputs never interleave. The
+run ends with a table of every step's result and seconds and the wall time,
+and exits non-zero if any step did not pass. Note that ``make early`` takes
+no job count, so its sign-off run uses every core that it sees. The
+once-a-minute samples of this run showed up to five of its timing sessions
+at once.
+
+The run
+-------
+
+A fresh clone of ``006a875`` with the new ``.ci/run``, its ``build`` a link to
+an empty folder and the locked limits beside the checkout, was run from
+00:49 to 01:07 UTC as::
+
+    taskset -c 0-11 env -i PATH=$PATH HOME= CI=true FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT \
+        PDK=$PDK PYTHON_EXE=$PYTHON_EXE PYENV_ROOT=/root/.pyenv LANG=C.UTF-8 \
+        PYTHONUNBUFFERED=1 PYTHONDONTWRITEBYTECODE=1 bash .ci/run
+
+We limited it to 12 of the machine's 15 cores, so that ``nproc`` gave 12 and
+sign-off ran with four jobs beside the other work on the machine::
+
+    12 cores: layout chain 8 threads, bench chain 4 jobs
+
+A first start on all 15 cores, which gave the bench chain 7 jobs, was
+stopped after 30 s, before any step but the first had ended.
+
+Before that, the script was tried once with a stand-in for ``make`` that
+fails ``make place`` and the derivative's bench. It printed the tails of
+both logs, listed the three later layout steps as skipped and exited 1.
+The real run printed:
+
+.. code-block:: text
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          1
+    bench, coverage and mutants              passed        940
+    four-slot bench                          passed        126
+    felgueiras4 bench                        FAILED          3
+    layout through placement                 passed         86
+    equivalence of the placed netlist        passed         58
+    early sign-off of the placed layout      passed        305
+    floorplan and scan targets               passed          4
+    wall time 1073 s, 1 not passed, logs in build/ci
+
+Inside ``make test`` the checks took::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  coverage     3 of 3 items passed, 160 s
+    PASS  bench        18 of 18 items passed, 173 s
+    PASS  mutants      2 of 2 items passed, 938 s
+
+The same two mutants survive as before (``tb/README.rst``). The placement
+had 59,647 cells after synthesis and 54.2% utilization, and the floorplan
+check passed all ten of its targets.
+
+Other work shared the machine for the whole run: layout runs of 8 threads
+(one of them at 2.7 to 4 cores in every sample from 00:55 on) and
+testbench builds. The load average, sampled once a minute, ran from 8 to 15
+on 15 cores (11.6 on average over 18 samples), so every figure here is slower
+than on an idle machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - before (records)
+     - ci-2 (seconds)
+   * - bench chain
+     - 21 min of mutants and builds, and the runs
+     - 1069
+   * - layout chain
+     - 16.5 min of placement and early sign-off, and equivalence
+     - 453
+   * - wall time
+     - about 40 min
+     - 1073 (17.9 min)
+
+The bench chain now sets the wall time, and mutants are most of it. The
+layout chain ended after 7.5 minutes and its 8 threads stood idle for the
+other ten.
+
+What failed
+-----------
+
+``make felgueiras4-bench`` stopped in 3 s before it ran anything::
+
+    SIGNOFF ERROR: signoff/felgueiras4.power.toml: [Errno 2] No such file or directory: 'signoff/felgueiras4.power.toml'
+
+The derivative's configuration at ``006a875`` includes a power file that is
+not yet committed. The check of the generated files passed all the same,
+because it compares the description and the configuration with what the
+script writes and does not read the files that they name.
+
+What was not measured
+---------------------
+
+The derivative's bench did not run, so its time is missing from the wall
+time. If it takes as long as the bench check of ``make test`` (173 s with
+four jobs), the bench chain comes to about 1240 s and the run to about
+21 minutes on 12 cores, an estimate. With all 15 cores the bench chain gets
+7 jobs, which was not run here. Two changes outside ``.ci/run`` would
+shorten it: the four-slot and felgueiras4 benches could follow the layout
+chain on its idle threads, and the Makefile's ``early`` target could take
+``SIGNOFF_JOBS`` so that its job count is set like the others.
+
+After this run
+--------------
+
+Both changes were then made. The four-slot bench and the derivative's bench
+now follow the layout chain on its threads, while the mutants still run,
+and ``make early`` takes ``SIGNOFF_JOBS`` like ``make test``. The bench chain
+is then ``make test`` alone, about 16 minutes in this run, and the layout
+chain about 7.5 minutes plus the two benches. The wall time of that layout
+is measured by the next CI run on the release commit and recorded there.
