@@ -178,3 +178,17 @@ Second review
        first half, event and count (plan, RTL freeze). No sample is lost,
        since the gate closes only while the interpolator is idle.
      - run ``nr_single``, slot 1's second life
+   * - 18
+     - With ``interp_live`` left out of a slot's clock gate enable (a mutant
+       that survived sign-off's mutant check), the gate closed while the
+       interpolator's live flag was still set, and the rotator kept stepping
+       the oscillator of the idle slot. The slot rotates only zeros then, so
+       no port shows it.
+     - minor
+     - An assertion in the top requires the oscillator of a slot with
+       ``ENABLE`` and ``BUSY`` low to be at phase zero five cycles after each
+       sample tick (plan, RTL freeze). It adds no logic.
+     - the bench's runs on the RTL: with the enable term removed by hand,
+       ``nr_single`` stops at the assertion. Sign-off's mutant check
+       simulates without assertions and still counts the mutant as a
+       survivor.

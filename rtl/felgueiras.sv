@@ -181,6 +181,13 @@ module felgueiras #(
       .gated_clk(slot_clk)
     );
 
+    // An idle slot (ENABLE and BUSY low) must have its oscillator at phase
+    // zero five cycles after a sample tick. The tick clears the interpolator's
+    // live flag only through an open gate, and the rotator's next step then
+    // zeroes the phase.
+    assert property (@(posedge core_clk_root) disable iff (core_rst !== 1'b0)
+      $past(sample_tick && !cfg[s].enable && !slot_busy[s], 5) |-> u_rotator.accumulator[s] == '0);
+
     felg_slot #(
       .SLOT(s)
     ) u_slot (
