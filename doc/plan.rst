@@ -521,24 +521,30 @@ held to the 40 um below them.
 Four slots
 ~~~~~~~~~~
 
-With ``NUM_SLOTS`` = 4, slot 3 takes the south-east quadrant. The outline
-then comes to 300.5 x 231.1 um with a 61 um band, and the twiddle RAM moves
-into the band, 24 um east of the centre at mid-height. A four-slot die with a
-band under 50 um would put it in the east column at mid-height.
+With four slots, slot 3 takes the south-east quadrant and the twiddle RAM
+moves into the band. The four-slot derivative below has its own outline.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit ``6e1ec6d``, the converter output stage being the
 last change. A later RTL change needs a reason from a report, a review or a
-failing test. One has been made since. A slot enabled again once its
+failing test. Two have been made since. A slot enabled again once its
 interpolator is idle and gated broke the interpolator's I and Q pairing
 assertion at the first edge after its clock gate opened (bench run
 ``nr_single``). The ungated frame_go of that edge fell right behind the
 first half of an event from before the gap, so that event ended in the
 next frame. The interpolator now drops such a frame_go, event and count,
 which never happens with the clock running, since frame_go comes at most
-every four cycles. At freeze the placed design holds 11,295 um² of standard cells,
+every four cycles. The second change is an assertion in the top, for a
+mutant that sign-off's mutant check reported as surviving. With
+``interp_live`` left out of a slot's clock gate enable, the gate closes
+while the interpolator's live flag is still set, and the rotator goes on
+stepping the oscillator of an idle slot. No port shows this, because the
+slot then rotates only zeros. The assertion requires the oscillator of a
+slot with ``ENABLE`` and ``BUSY`` low to be at phase zero five cycles after
+each sample tick. It adds no logic, and the synthesized netlist is the same
+as before. At freeze the placed design holds 11,295 um² of standard cells,
 208 um² of taps and 17,460 um² of macros (``make check-utilization`` on the
 placement of the final build). At 54% utilization in a die 1.3 wide to 1
 high this gives:
@@ -560,5 +566,125 @@ high this gives:
 The layout uses this outline, snapped to the sites and rows: a core of
 4,895 sites by 751 rows (264.33 x 202.77 um, 53,598 um²) in a die of
 266.49 x 204.93 um (54,613 um²). ``DIE_AREA`` and ``CORE_AREA`` in
-``flow/settings.mk`` give it, and the tiles, keep-outs and pin sides are
+``flow/felgueiras.mk`` give it, and the tiles, keep-outs and pin sides are
 found from it as before. The placed design fills 54.1% of it.
+
+Four-slot derivative
+--------------------
+
+``felgueiras4`` is the block built with four slots, for a carrier plan that
+fills four slots per antenna pair. Its top instantiates ``felgueiras`` with
+``NUM_SLOTS`` = 4 as ``u_felgueiras`` and brings out the same ports, so the
+bench, sign-off and the hand-off views see it as a design of its own and
+never as a parameter override. Clocks, modes, port names, constraints and
+targets are those of ``felgueiras``. Cells of the design carry the
+``u_felgueiras.`` prefix, and every script finds them by query at any depth.
+
+It holds nine macros: the eight banks of four slots and the twiddle RAM.
+Synthesis gives 74,682 cells against 59,640 for three slots. The
+specification's estimate of 50,000 cells is for the three-slot block, and
+the derivative's limits allow twice that.
+
+Outline
+~~~~~~~
+
+The first placement used a core sized from the synthesized area, as the
+three-slot block did before RTL freeze (13,846 um² of cells with their scan
+twins and 23,046 um² of macros at 54%, 300.5 x 231.1 um). The outline was
+then fixed from what that placement holds, as the frozen design's was
+(``make felgueiras4-check-utilization`` on it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells, placed
+     - 14,241 um²
+   * - taps
+     - 240 um²
+   * - macros (8 x 33.25 x 84 um, 16.72 x 42 um)
+     - 23,046 um²
+   * - core area at 54%
+     - 69,460 um²
+   * - die at 1.3 to 1
+     - 303.05 x 233.01 um (70,613 um², the die_area_um2 goal)
+   * - core, snapped
+     - 5,572 sites by 855 rows, 300.89 x 230.85 um
+   * - die, snapped
+     - 303.048 x 233.010 um
+
+``DIE_AREA`` and ``CORE_AREA`` in ``flow/felgueiras4.mk`` give it from then
+on. Until the outline joins the specification's limits, the die area stands
+as a goal in the derivative's sign-off configuration.
+
+Floorplan
+~~~~~~~~~
+
+The same scripts place the derivative and size everything from the outline
+and the netlist, so nothing below is copied in as a number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - derivation
+     - value
+   * - slot tiles
+     - 2 x 33.25 + 30 um channel, by 84 um
+     - 96.5 x 84 um each
+   * - west strip, east column
+     - (300.89 - 2 x 96.5 - 10 um gap) / 2
+     - 48.9 um each
+   * - middle band
+     - 230.85 - 2 x 84
+     - 62.9 um
+   * - core centre
+     - middle of the core
+     - (151.5, 116.5) um
+
+Slots 0 and 1 lie against the north edge, slots 2 and 3 against the south
+edge, even slots west of the centre line. The band is over 50 um, so the
+twiddle RAM sits in it at mid-height, its west edge 24 um east of the
+centre line, with its pins towards the clock root. That puts it between the
+four channel mouths, and its read paths to them are shorter than the three-
+slot block's, where the RAM sits in the south-east quadrant.
+
+The subcarrier pins take the west edge over the band, the AHB pins, hclk and
+hresetn the north edge over the east column, where the register file's
+guide holds the hclk side to the 40 um below them. The converter pins and
+dac_clk are centred on the east edge at 0.96 um pitch, as in the three-slot
+block, and the FIFO and launch cells sit behind them in the east column. The
+east column is 19 um wider than the three-slot block's, and no macro takes
+any of it.
+
+core_clk enters at the middle of the south edge and climbs the column gap,
+which has no rows between the south tiles. The root, the core_clk scan mux,
+sits in the band at the centre of the die (``CLOCK_ROOT_AT`` = centre),
+where the four channels are equally far, with an 8 um soft blockage around
+it. In the three-slot block it sits at the top of the gap, on the band's
+lower edge, closer to the back end in the south-east quadrant. The trunk
+from the pin to the root is 115 um of wire against 86 um.
+
+Clock tree and SRAMs
+~~~~~~~~~~~~~~~~~~~~
+
+The tree settings, the SRAM clock lead band (30 to 60 ps at SS, 20 to 60 ps
+at FF) and the 10 ps hold floor into every SRAM input are the three-slot
+block's. With eight banks, the SRAM clock buffers hang on the register tree
+in each of four channels. The clock check reports the lead and the hold of
+every bank. The targets are core_clk skew of at most 80 ps and insertion
+delay of at most 350 ps, and dac_clk insertion delay of at most 350 ps.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the three-slot block's (M1 rails to M9 straps, the same pitches),
+drawn over the larger outline. The bump array of each rail stays at 50 um,
+and the feed points follow the M9 straps under each 16 um pad, so the
+number of points grows with the outline (``make felgueiras4-power-sources``
+writes them from the grid). Eight banks at 4 mW and the twiddle RAM at
+1.5 mW take 33.5 mW against 25.5 mW in three slots. Spread over 29% more
+area, the block's power density stays near the three-slot block's, so the
+static drop is expected near its 1.2% against the 2% limit.
+
