@@ -106,10 +106,13 @@ proc pad_round {} {
 # that the port budgets name. Where a lane misses the margin, delay cells go
 # in front of the mux's scan input, which only shift mode uses. The scan_clk
 # net is buffered as data by the repairs, differently in each build, and
-# that moved the lanes' hold at FF by 18 ps between two builds.
+# that moved the lanes' hold at FF by 18 ps between two builds. Paths from
+# the dac_clk port through the selects are left out, since the delay cells
+# don't move them, and the padding rounds report them.
 proc lane_shift_hold {} {
     set ports [get_ports {dac0_lane[*] dac0_frame dac1_lane[*] dac1_frame fwd_clk[*]}]
-    set paths [find_timing_paths -to $ports -path_delay min -group_path_count 100 -endpoint_path_count 1]
+    set paths [find_timing_paths -from [all_registers -clock_pins] -to $ports -path_delay min \
+        -group_path_count 100 -endpoint_path_count 1]
     if {![llength $paths]} {
         error "eco: the converter ports are not timed in shift"
     }
