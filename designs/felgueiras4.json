@@ -100,7 +100,7 @@
       "+test=core_reset",
       "+test=hclk_reset",
       "+test=dac_reset",
-      "+test=twiddle_rate"
+      "+test=four_slots"
     ],
     "defines": [
       "FELG_FOUR_SLOTS"

@@ -51,6 +51,10 @@ module felg_tb;
 `endif
   localparam int UNBUILT = 3;
 
+  // Beats for slot 3 set BAD_SLOT when it is not built, and DROP[3] when it is.
+  localparam int SLOT3_FLAG = NUM_SLOTS == 4 ? 3 : BAD_SLOT_BIT;
+  localparam string SLOT3_FLAG_NAME = NUM_SLOTS == 4 ? "DROP[3]" : "BAD_SLOT";
+
   localparam int SOURCE_DEPTH = 8192;
   localparam int CHECK_FRAMES = 1 << 16;
   localparam int LANE_DEPTH = 1 << 21;
@@ -127,7 +131,7 @@ module felg_tb;
   logic [7:0] scan_out;
 
 `ifdef FELG_FOUR_SLOTS
-  felgueiras #(.NUM_SLOTS(4)) dut (
+  felgueiras4 dut (
 `else
   felgueiras dut (
 `endif
@@ -229,6 +233,7 @@ module felg_tb;
   bit go [4];
   bit loaded [4];
   int symbols_sent [4];
+  realtime last_load_end [4];
   bit started [4];
   bit early_beats [4];
 
@@ -687,6 +692,7 @@ module felg_tb;
   task automatic end_slot(int set, int ending);
     logic [31:0] value;
     int slot;
+    int unsent;
     bit ok;
     slot = set_slot(set);
     if (ending == DISABLE_WHILE_LOADING) begin
@@ -696,8 +702,20 @@ module felg_tb;
         @(posedge core_clk);
     end
     bus_write(slot_reg(slot, SLOT_CTRL), cfg(set, 3) & ~32'h1, OKAY);
+    unsent = beats_of(set) - source.sent(slot);
     if (ending == DISABLE_WHILE_LOADING)
       source.finish(slot);
+
+    // The load is dropped, so the beats that follow the disable are counted
+    // and no bank transforms. The disable reaches the core three to four hclk
+    // cycles after its OKAY, about four beats, so 16 beats are allowed for it.
+    // The three-slot bench is kept as it was.
+    if (ending == DISABLE_WHILE_LOADING && NUM_SLOTS == 4) begin
+      core_read(slot_reg(slot, SLOT_STATUS), value);
+      if (drops_of(value) < (unsent - 16 > 255 ? 255 : unsent - 16) || bank_in(value, BANK_XFORM))
+        fail($sformatf("slot %0d: SLOT_STATUS 0x%08h after a disable with %0d beats unsent", slot,
+                       value, unsent));
+    end
     if (ending != DISABLE_NO_WAIT)
       slot_wait(slot, UNTIL_IDLE, 120000, ok, value);
   endtask
@@ -737,6 +755,7 @@ module felg_tb;
         if (ok) begin
           send_symbol(set, int'(plan(set, n)), 0);
           symbols_sent[slot]++;
+          last_load_end[slot] = $realtime;
         end
       end
     end
@@ -1187,15 +1206,15 @@ module felg_tb;
 
   task automatic run_workload();
     longint latest;
-    for (int set = 0; set < 3; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       call(slot_caller(set), OP_CONFIGURE, set);
-    for (int set = 0; set < 3; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       call(slot_caller(set), OP_ENABLE, set);
-    play_all('b0111, 1);
+    play_all(NUM_SLOTS == 4 ? 'b1111 : 'b0111, 1);
 
-    wait (started[0] && started[1] && started[2]);
+    wait (started[0] && started[1] && started[2] && (started[3] || NUM_SLOTS < 4));
     latest = 0;
-    for (int set = 0; set < 3; set++)
+    for (int set = 0; set < NUM_SLOTS; set++)
       if (set_start[set] > latest)
         latest = set_start[set];
     wait_frame(MAIN, latest + 2000);
@@ -1256,22 +1275,29 @@ module felg_tb;
       if (drops_of(value) != 0)
         fail($sformatf("slot %0d: DROPS %0d after beats for slot 3", slot, drops_of(value)));
     end
-    expect_reg(MAIN, slot_reg(UNBUILT, SLOT_STATUS), 0, "SLOT_STATUS of slot 3 after its beats");
-    wait_status(MAIN, 32'h1f, 32'h12, 500, "DROP[1] and BAD_SLOT");
+    // A built slot 3 counts them, saturating at 255.
+    expect_reg(MAIN, slot_reg(UNBUILT, SLOT_STATUS), NUM_SLOTS == 4 ? 32'hff00_0000 : 0,
+               "SLOT_STATUS of slot 3 after its beats");
+    wait_status(MAIN, 32'h1f, 32'h02 | 1 << SLOT3_FLAG, 500, {"DROP[1] and ", SLOT3_FLAG_NAME});
 
     // each W1C bit clears its own flag only
-    write_reg(MAIN, STATUS, 32'h0000_0f0d);
+    write_reg(MAIN, STATUS, 32'h0000_0f00 | 32'h1f & ~(32'h02 | 1 << SLOT3_FLAG));
     #100;
     read_reg(MAIN, STATUS, value);
-    if ((value & 32'h1f) != 32'h12)
+    if ((value & 32'h1f) != (32'h02 | 1 << SLOT3_FLAG))
       fail($sformatf("STATUS 0x%08h after a clear of the other flags", value));
     write_reg(MAIN, STATUS, 32'h2);
-    wait_status(MAIN, 32'h1f, 1 << BAD_SLOT_BIT, 500, "BAD_SLOT after clearing DROP[1]");
+    wait_status(MAIN, 32'h1f, 1 << SLOT3_FLAG, 500, {SLOT3_FLAG_NAME, " after clearing DROP[1]"});
     read_slot_status(MAIN, 1, value);
     if (drops_of(value) != 0)
       fail($sformatf("slot 1: DROPS %0d after clearing STATUS.DROP[1]", drops_of(value)));
-    write_reg(MAIN, STATUS, 1 << BAD_SLOT_BIT);
-    wait_status(MAIN, 32'h1f, 0, 500, "BAD_SLOT cleared");
+    write_reg(MAIN, STATUS, 1 << SLOT3_FLAG);
+    wait_status(MAIN, 32'h1f, 0, 500, {SLOT3_FLAG_NAME, " cleared"});
+    if (NUM_SLOTS == 4) begin
+      read_slot_status(MAIN, UNBUILT, value);
+      if (drops_of(value) != 0)
+        fail($sformatf("slot 3: DROPS %0d after clearing STATUS.DROP[3]", drops_of(value)));
+    end
 
     call(slot_caller(1), OP_PLAY, 1, periods_of(1), planned_ending(1), 1);
 
@@ -1445,11 +1471,20 @@ module felg_tb;
     expect_reg(MAIN, slot_reg(0, START_FRAME), 0, "START_FRAME after a write");
     write_reg(MAIN, STATUS, 32'h0);
 
-    // slot 3 is not built, so its block refuses every write and reads zero
-    for (int offset = 0; offset < 24; offset += 4)
-      write_reg(MAIN, slot_reg(UNBUILT, offset), 32'hffff_ffff, ERROR);
-    for (int offset = 0; offset < 24; offset += 4)
-      expect_reg(MAIN, slot_reg(UNBUILT, offset), 0, "slot 3 after a write");
+    // Slot 3 is not built, so its block refuses every write and reads zero.
+    // Built, it refuses its read-only registers and mode 3 as slot 0 does.
+    if (NUM_SLOTS == 4) begin
+      write_reg(MAIN, slot_reg(UNBUILT, SLOT_STATUS), 32'hffff_ffff, ERROR);
+      write_reg(MAIN, slot_reg(UNBUILT, START_FRAME), 32'hffff_ffff, ERROR);
+      write_reg(MAIN, slot_reg(UNBUILT, SLOT_CFG), 32'h07ff_000b, ERROR);
+      expect_reg(MAIN, slot_reg(UNBUILT, SLOT_STATUS), 0, "slot 3 SLOT_STATUS after a write");
+      expect_reg(MAIN, slot_reg(UNBUILT, START_FRAME), 0, "slot 3 START_FRAME after a write");
+    end else begin
+      for (int offset = 0; offset < 24; offset += 4)
+        write_reg(MAIN, slot_reg(UNBUILT, offset), 32'hffff_ffff, ERROR);
+      for (int offset = 0; offset < 24; offset += 4)
+        expect_reg(MAIN, slot_reg(UNBUILT, offset), 0, "slot 3 after a write");
+    end
     for (int slot = 0; slot < NUM_SLOTS; slot++) begin
       expect_reg(MAIN, slot_reg(slot, SLOT_CTRL), 0, "SLOT_CTRL after writes to slot 3");
       expect_reg(MAIN, slot_reg(slot, SLOT_CFG), SLOT_CFG_RESET, "SLOT_CFG after writes to slot 3");
@@ -1499,8 +1534,12 @@ module felg_tb;
 
     play_all('b0011, 1, 1, KEEP_RUNNING);
     wait (started[0] && started[1]);
-    for (int offset = 0; offset < 24; offset += 4)
-      expect_reg(MAIN, slot_reg(UNBUILT, offset), 0, "slot 3 while slots 0 and 1 play");
+    for (int offset = 0; offset < 24; offset += 4) begin
+      logic [31:0] idle;
+      idle = NUM_SLOTS == 4 && offset == SLOT_CFG ? SLOT_CFG_RESET :
+             NUM_SLOTS == 4 && offset == GAIN ? GAIN_RESET : 0;
+      expect_reg(MAIN, slot_reg(UNBUILT, offset), idle, "slot 3 while slots 0 and 1 play");
+    end
     finish_lives();
   endtask
 
@@ -1628,7 +1667,7 @@ module felg_tb;
     source.finish(SPARE);
     source.send(SPARE, UNBUILT, -1, 2, 1, 0);
     source.finish(SPARE);
-    wait_status(MAIN, 32'h1f, 32'h14, 500, "DROP[2] and BAD_SLOT");
+    wait_status(MAIN, 32'h1f, 32'h04 | 1 << SLOT3_FLAG, 500, {"DROP[2] and ", SLOT3_FLAG_NAME});
 
     read_frame(MAIN, frame);
     if (frame > boundary(0, 1) - 400)
@@ -1663,7 +1702,7 @@ module felg_tb;
     // Registers are back at their defaults and the sticky flags are clear. DROP[1]
     // is checked below, with the count of the beat that came as the reset ended.
     read_reg(MAIN, STATUS, value);
-    if ((value & 32'h0f15) != 0)
+    if ((value & (32'h0f15 | 1 << SLOT3_FLAG)) != 0)
       fail($sformatf("STATUS 0x%08h after hclk reset", value));
     expect_reg(MAIN, slot_reg(0, SLOT_CTRL), 0, "SLOT_CTRL after hclk reset");
     expect_reg(MAIN, slot_reg(0, SLOT_CFG), SLOT_CFG_RESET, "SLOT_CFG after hclk reset");
@@ -1894,10 +1933,11 @@ module felg_tb;
     finish_lives();
   endtask
 
-  // RAM-side count of twiddle reads, bound into the macro model in the
-  // four-slot build only
+  // RAM-side count of twiddle reads. Only make bench-four-slots compiles the
+  // counter, which is bound into the macro model, so sign-off's bench never
+  // reaches inside the design.
   task automatic twiddle_watch_start();
-`ifdef FELG_FOUR_SLOTS
+`ifdef FELG_TWIDDLE_WATCH
     for (int phase = 0; phase < 4; phase++) begin
       felg_tb_twiddle_watch_pkg::most[phase] = 0;
       felg_tb_twiddle_watch_pkg::reads[phase] = 0;
@@ -1910,7 +1950,7 @@ module felg_tb;
   // Each slot owns the RAM cycles of one phase of the schedule, so no phase
   // may see more than eight reads in any 64 cycles.
   task automatic twiddle_watch_end();
-`ifdef FELG_FOUR_SLOTS
+`ifdef FELG_TWIDDLE_WATCH
     string most;
     string reads;
     felg_tb_twiddle_watch_pkg::armed = 0;
@@ -1927,18 +1967,22 @@ module felg_tb;
     end
     note($sformatf("twiddle reads by RAM phase in %0d cycles:%s, most in 64 cycles:%s",
                    felg_tb_twiddle_watch_pkg::cycles, reads, most));
-`else
-    fail("the twiddle RAM is watched only in the four-slot build");
 `endif
   endtask
 
   // Four NR slots start their transforms together twice. The first time no
   // AHB access goes to the twiddle table, so every RAM read is a slot's. The
-  // second time the table is read and rewritten over AHB.
+  // second time the table is read and rewritten over AHB from before the four
+  // symbols have loaded until after their transforms end. With four slots every
+  // RAM cycle has an owner, so AHB finds a free one only because each slot
+  // reads at most 0.125 a cycle.
   task automatic run_four_slots();
     logic [31:0] value;
     int idle_read;
     int idle_write;
+    realtime traffic_began;
+    realtime latest_load;
+    bit ok;
     if (NUM_SLOTS != 4)
       fatal("four_slots: the bench is not built with four slots");
 
@@ -1953,6 +1997,27 @@ module felg_tb;
     write_reg(MAIN, STATUS, 32'h8);
     wait_status(MAIN, 32'h1f, 0, 500, "DROP[3] cleared");
 
+    // every slot's count saturates at 255
+    for (int slot = 0; slot < 4; slot++) begin
+      source.send(SPARE, slot, -1, 300, 1, 0);
+      source.finish(SPARE);
+    end
+    #100;
+    for (int slot = 0; slot < 4; slot++) begin
+      read_slot_status(MAIN, slot, value);
+      if (drops_of(value) != 255)
+        fail($sformatf("slot %0d: DROPS %0d after 300 beats while disabled", slot,
+                       drops_of(value)));
+    end
+    wait_status(MAIN, 32'h1f, 32'h0f, 500, "DROP[3:0] after beats to disabled slots");
+    write_reg(MAIN, STATUS, 32'hf);
+    wait_status(MAIN, 32'h1f, 0, 500, "DROP[3:0] cleared");
+    for (int slot = 0; slot < 4; slot++) begin
+      read_slot_status(MAIN, slot, value);
+      if (drops_of(value) != 0)
+        fail($sformatf("slot %0d: DROPS %0d after clearing", slot, drops_of(value)));
+    end
+
     idle_twiddle_waits(idle_read, idle_write);
 
     for (int set = 0; set < 4; set++)
@@ -1963,9 +2028,56 @@ module felg_tb;
     wait (started[0] && started[1] && started[2] && started[3]);
     twiddle_watch_end();
 
-    wait (symbols_sent[0] > 1 && symbols_sent[1] > 1 && symbols_sent[2] > 1 &&
-          symbols_sent[3] > 1);
-    twiddle_traffic(24000, idle_read, idle_write);
+    // Second transforms under AHB traffic. A transform starts when its symbol
+    // has loaded, and the engine takes 20,817 cycles for 1,024 points.
+    for (int slot = 0; slot < 4; slot++)
+      if (symbols_sent[slot] != 1)
+        fail($sformatf("slot %0d: second symbol sent before the AHB traffic began", slot));
+    traffic_began = $realtime;
+    twiddle_traffic(30000, idle_read, idle_write);
+    latest_load = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (symbols_sent[slot] != 2 || $realtime < last_load_end[slot] + 20817.0 * core_period)
+        fail($sformatf("slot %0d: second transform not over when the AHB traffic ended", slot));
+      if (last_load_end[slot] > latest_load)
+        latest_load = last_load_end[slot];
+    end
+    note($sformatf("AHB traffic from %0.1f to %0.1f us, the last symbol loaded at %0.1f us",
+                   traffic_began / 1000.0, $realtime / 1000.0, latest_load / 1000.0));
+
+    // Each slot's next symbol is still transforming at the boundary of period 2.
+    // It is discarded and its bank opens again. Frames after the plan are not checked.
+    while (op_busy[1] || op_busy[2] || op_busy[3] || op_busy[4])
+      @(op_finished);
+    for (int slot = 0; slot < 4; slot++)
+      wait_slot(MAIN, slot, UNTIL_BANK_OPEN, 5000, ok);
+    wait_frame(MAIN, boundary(0, 2) - 2500);
+    for (int slot = 0; slot < 4; slot++)
+      send_symbol(slot, int'(plan(slot, 0)), 0);
+    for (int slot = 0; slot < 4; slot++) begin
+      read_slot_status(MAIN, slot, value);
+      if (!bank_in(value, BANK_XFORM))
+        fail($sformatf("slot %0d: SLOT_STATUS 0x%08h after a late symbol", slot, value));
+    end
+    for (int slot = 0; slot < 4; slot++)
+      wait_period(slot, 2, ok);
+    read_reg(MAIN, STATUS, value);
+    if (value[UNDERRUN_LSB +: 4] != 4'hf)
+      fail($sformatf("STATUS 0x%08h after four symbols missed their boundary", value));
+    for (int slot = 0; slot < 4; slot++) begin
+      read_slot_status(MAIN, slot, value);
+      if (bank_in(value, BANK_XFORM) || !bank_in(value, BANK_OPEN))
+        fail($sformatf("slot %0d: SLOT_STATUS 0x%08h after the boundary, an open bank expected",
+                       slot, value));
+    end
+
+    // A write that took a slot's RAM cycle would land on the slot's word. Every
+    // word is read back through its even entry.
+    for (int k = 0; k < 512; k += 2) begin
+      read_core(MAIN, TWIDDLE + 12'(k * 4), value);
+      if (value !== twiddle[k])
+        fail($sformatf("TWIDDLE[%0d] reads 0x%08h after the transforms", k, value));
+    end
     finish_lives();
   endtask
 
@@ -2062,10 +2174,31 @@ module felg_tb;
              hclk_period);
 
     case (test_name)
-      "workload": start_run("workload", 'b0111);
+      "workload": begin
+        start_run("workload", 'b0111);
+        // The fourth slot plays a stream of another scenario, NR at +60 MHz on antenna 1.
+        if (NUM_SLOTS == 4) begin
+          load_set(3, "tests/cases/staggered/slot2");
+          if (!set_used[3])
+            fatal("tests/cases/staggered/slot2 is missing");
+        end
+      end
       "lte_single": start_run("lte_single", 'b0001);
       "nr_single": start_run("nr_single", 'b0010);
-      "extended": start_run("extended", 'b0100);
+      "extended": begin
+        start_run("extended", 'b0100);
+        // With four slots every slot plays the stream, slots 1 and 3 on antenna 1,
+        // so that each slot runs a stage without scaling.
+        if (NUM_SLOTS == 4) begin
+          for (int set = 0; set < 4; set++) begin
+            load_set(set, "tests/cases/extended/slot2");
+            if (!set_used[set])
+              fatal("tests/cases/extended/slot2 is missing");
+            if (set % 2 == 1)
+              cfg_words[set * 32 + 3] = cfg(set, 3) & ~32'h30 | 32'h20;
+          end
+        end
+      end
       "staggered": start_run("staggered", 'b0111);
       "mode_change": start_run("mode_change", 'b10001);
       "disable": begin
@@ -2086,7 +2219,7 @@ module felg_tb;
       "workload": run_workload();
       "lte_single": run_plain('b0001, 2, DISABLE);
       "nr_single": run_nr_single();
-      "extended": run_plain('b0100);
+      "extended": run_plain(NUM_SLOTS == 4 ? 'b1111 : 'b0100);
       "staggered": run_staggered();
       "mode_change": run_mode_change();
       "disable": run_disable();
