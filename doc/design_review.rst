@@ -68,11 +68,12 @@ First review
      - Word positions p and p + 32 share their cached twiddles (a factor of
        j apart), so reads stay at 0.125 a cycle and AHB waits at most eight
        cycles.
-     - run ``twiddle_rate`` (AHB wait), and ``make bench-four-slots``: the
-       design built with four slots starts four NR transforms together, and
-       the run checks at most eight twiddle reads in any 64 cycles and the
-       AHB wait while all four read. Sign-off's bench builds three slots
-       only, so this run stands in CI beside it.
+     - run ``twiddle_rate`` (AHB wait, three slots), and run ``four_slots``
+       of the ``felgueiras4`` bench in sign-off: four NR transforms start
+       together under AHB traffic, and every twiddle access must end within
+       three wait states of the slowest idle one. ``make bench-four-slots``
+       runs ``four_slots`` with a read counter in the macro model and also
+       checks at most eight reads in any 64 cycles for each slot.
    * - 7
      - Beats of two slots can interleave, so each slot needs its own packer,
        which the input estimate left out.
@@ -192,3 +193,94 @@ Second review
        ``nr_single`` stops at the assertion. Sign-off's mutant check
        simulates without assertions and still counts the mutant as a
        survivor.
+
+Four-slot derivative
+--------------------
+
+The derivative's plan (plan, Four-slot derivative) was reviewed before its
+layout, from the specification and its floorplan, with its first placement
+and clock tree stage as evidence. Rows 19 to 22 come from the plan review
+of the derivative, rows 23 to 26 from the floorplan review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - A parameter override can't be signed off, and two outlines under one
+       cell name would reach the chip.
+     - serious
+     - A top of its own, ``felgueiras4``, instantiates the block with four
+       slots, and every view carries its name (GDS cell, abstract, timing
+       models, netlist, parasitics, constraints).
+     - the derivative's whole sign-off run, and the views' read-back in
+       ``make felgueiras4-views``
+   * - 20
+     - CI already runs longer than its aim, and the derivative's layout
+       steps would add to it.
+     - minor
+     - CI adds only the derivative's bench. Its placement, equivalence and
+       early sign-off run in ``make felgueiras4-layout-checks``, as the
+       README says.
+     - CI's recorded step times (run record ci-2)
+   * - 21
+     - The core_clk root has to be placed for four tiles, and insertion
+       delay and skew follow from where it and its trunk are.
+     - minor
+     - The root sits at the die centre in the band. The trunk climbs from
+       the pin to a buffer in slot 3's channel, since the gap has no site
+       near the pin, and is left there for the subcarrier inputs' budget
+       (row 23). Insertion delay and skew are derived from the trunk as
+       built (plan, Four-slot derivative).
+     - the derivative's clock tree stage and its clock check
+   * - 22
+     - The chip needs to know how much of the 2% drop the derivative leaves
+       for the levels above it.
+     - minor
+     - The integration notes give the derivative's drop per rail and the
+       share left for the chip.
+     - the derivative's section of the integration notes
+   * - 23
+     - With slot 3 in the south-east quadrant, no site lies within 39 um of
+       the core_clk pin, and the tree builder put the port net's buffer in
+       slot 3's channel. The trunk is 199 um long, not the 115 um that the
+       plan gave, and the first clock tree stage put insertion at 354.5 ps
+       at SS, over 350.
+     - major
+     - The plan gives the trunk as built. Moving the buffer to the top of
+       the gap would take about 30 ps from the subcarrier inputs, whose
+       budget counts from the clock at the pin and which held 0.1 ps at the
+       routed ECO stage. Routed, insertion is 307 ps and skew 67 ps.
+     - the derivative's clock check (insertion, skew) and its setup at SS
+   * - 24
+     - The plan said the twiddle RAM's read paths are shorter than in the
+       three-slot block. They are longer, up to 119 um to slot 0, over the
+       100 um that one register stage is meant to span.
+     - minor
+     - The plan gives the lengths and leaves the paths with one stage,
+       since they had 539 ps of setup slack at SS.
+     - the derivative's setup at SS
+   * - 25
+     - The plan expected the static drop near the three-slot block's 1.2%.
+       VSS's last bump row lies 45.5 um from the north edge, against the
+       37.5 um margin that binds the three-slot block, which scales to 1.3
+       to 1.8%.
+     - minor
+     - The plan gives the estimate and the margin, and takes the figure
+       from sign-off's drop analysis.
+     - the derivative's sign-off (ir)
+   * - 26
+     - The outline table labelled the snapped core and die as the figures at
+       54% and 1.3 to 1, and the plan took the 50,000-cell estimate for the
+       three-slot block, where the specification gives it with nine macros.
+     - minor
+     - The table gives both (69,494 um² of core, a 303.05 x 233.12 um die of
+       70,648 um², the die_area_um2 goal, snapped to 303.048 x 233.010 um),
+       and the plan sets the derivative's 79,186 placed cells against the
+       estimate.
+     - the derivative's sign-off (goals, size)

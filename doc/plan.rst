@@ -580,10 +580,11 @@ never as a parameter override. Clocks, modes, port names, constraints and
 targets are those of ``felgueiras``. Cells of the design carry the
 ``u_felgueiras.`` prefix, and every script finds them by query at any depth.
 
-It holds nine macros: the eight banks of four slots and the twiddle RAM.
-Synthesis gives 74,682 cells against 59,640 for three slots. The
-specification's estimate of 50,000 cells is for the three-slot block, and
-the derivative's limits allow twice that.
+It holds nine macros: the eight banks of four slots and the twiddle RAM,
+which is the macro set that the specification's estimate of 50,000 cells
+goes with. Synthesis gives 74,682 cells against 59,640 for three slots, and
+placement 79,186, so the derivative is about 1.6 times the estimate. Its
+limits allow twice the estimate.
 
 Outline
 ~~~~~~~
@@ -606,13 +607,13 @@ then fixed from what that placement holds, as the frozen design's was
    * - macros (8 x 33.25 x 84 um, 16.72 x 42 um)
      - 23,046 um²
    * - core area at 54%
-     - 69,460 um²
-   * - die at 1.3 to 1
-     - 303.05 x 233.01 um (70,613 um², the die_area_um2 goal)
-   * - core, snapped
-     - 5,572 sites by 855 rows, 300.89 x 230.85 um
+     - 69,494 um²
+   * - die at 1.3 to 1, with a 1.08 um margin
+     - 303.05 x 233.12 um (70,648 um², the die_area_um2 goal)
+   * - core, snapped to sites and rows
+     - 5,572 sites by 855 rows, 300.89 x 230.85 um (69,460 um²)
    * - die, snapped
-     - 303.048 x 233.010 um
+     - 303.048 x 233.010 um (70,613 um²)
 
 ``DIE_AREA`` and ``CORE_AREA`` in ``flow/felgueiras4.mk`` give it from then
 on. Until the outline joins the specification's limits, the die area stands
@@ -643,28 +644,50 @@ and the netlist, so nothing below is copied in as a number.
      - middle of the core
      - (151.5, 116.5) um
 
+The placed design fills 54.0% of the snapped core.
+
 Slots 0 and 1 lie against the north edge, slots 2 and 3 against the south
 edge, even slots west of the centre line. The band is over 50 um, so the
 twiddle RAM sits in it at mid-height, its west edge 24 um east of the
-centre line, with its pins towards the clock root. That puts it between the
-four channel mouths, and its read paths to them are shorter than the three-
-slot block's, where the RAM sits in the south-east quadrant.
+centre line, with its pins towards the clock root. Its read register sits
+west of it, so the read paths to the west slots' twiddle caches are the
+longest: up to 119 um to slot 0 and 110 um to slot 2 at the derivative's
+first clock tree stage, against 83 um in the three-slot block. That is over
+the 100 um that one register stage is meant to span, and we leave it so,
+because the read data has a whole cycle and the path from the read register
+to the caches had 539 ps of setup slack at SS at that stage.
 
 The subcarrier pins take the west edge over the band, the AHB pins, hclk and
 hresetn the north edge over the east column, where the register file's
 guide holds the hclk side to the 40 um below them. The converter pins and
 dac_clk are centred on the east edge at 0.96 um pitch, as in the three-slot
 block, and the FIFO and launch cells sit behind them in the east column. The
-east column is 19 um wider than the three-slot block's, and no macro takes
+east column is 18.3 um wider than the three-slot block's, and no macro takes
 any of it.
 
-core_clk enters at the middle of the south edge and climbs the column gap,
-which has no rows between the south tiles. The root, the core_clk scan mux,
-sits in the band at the centre of the die (``CLOCK_ROOT_AT`` = centre),
-where the four channels are equally far, with an 8 um soft blockage around
-it. In the three-slot block it sits at the top of the gap, on the band's
-lower edge, closer to the back end in the south-east quadrant. The trunk
-from the pin to the root is 115 um of wire against 86 um.
+core_clk enters at the middle of the south edge. The root, the core_clk scan
+mux, sits in the band at the centre of the die (``CLOCK_ROOT_AT`` = centre),
+112.6 um above the pin, with an 8 um soft blockage around it. In the
+three-slot block it sits at the top of the gap, on the band's lower edge,
+86 um above the pin. The gap has no rows between the south tiles, and with
+slot 3 in the south-east quadrant no site lies within 39 um of the pin, so
+the tree builder puts the buffer on the port net in slot 3's channel, 44 um
+east of the gap. The trunk then runs 66 um to that buffer and 133 um up the
+channel to the root, 199 um against 99 um in the three-slot block, and it
+adds about 36 ps at SS to every core_clk arrival (first clock tree stage,
+estimated wires: the root's output at 110 ps against 74 ps).
+
+We leave the trunk there. The subcarrier inputs' budget counts from the
+clock at the pin, so the trunk's delay is setup time for them, and in the
+routed ECO stage the worst subcarrier input had 0.1 ps of setup at SS,
+behind the hold cells that the scan shift repair puts on the same inputs.
+Moving the buffer to the top of the gap would take about 30 ps from that
+path, and the shift hold that the cells repair would not change, since
+scan_clk enters the tree at the mux. Insertion delay and skew are derived
+from the trunk as built: at the routed ECO stage core_clk insertion was
+307 ps at SS and skew 67 ps, against 350 and 80. The farthest sinks are the
+register file's core side and the crossbar in the north-east, 331 um from
+the pin by the root.
 
 Clock tree and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -684,7 +707,13 @@ drawn over the larger outline. The bump array of each rail stays at 50 um,
 and the feed points follow the M9 straps under each 16 um pad, so the
 number of points grows with the outline (``make felgueiras4-power-sources``
 writes them from the grid). Eight banks at 4 mW and the twiddle RAM at
-1.5 mW take 33.5 mW against 25.5 mW in three slots. Spread over 29% more
-area, the block's power density stays near the three-slot block's, so the
-static drop is expected near its 1.2% against the 2% limit.
+1.5 mW take 33.5 mW against 25.5 mW in three slots, and the whole block
+about 111 mW by scaling the three-slot block's figure, so over 29% more
+area its power density stays near the three-slot block's 1.6 mW per
+1,000 um². The outline moves the bump rows, though. VSS's first row lies
+37.5 um from the south edge, as in the three-slot block, where it binds,
+but its last row lies 45.5 um from the north edge, over the upper halves of
+the north banks and the register file. Scaling the three-slot block's drop
+by the square of that margin puts the derivative's at 1.3 to 1.8% against
+the 2% limit, an estimate that sign-off's drop analysis replaces.
 
