@@ -393,9 +393,11 @@ proc clock_slacks {corner delay} {
 
 # Worst paths by unit
 # The unit is the first level of the instance name (u_slot[2], u_dac, ...).
+# The derivative's top holds the block as u_felgueiras, whose units count
+# as the block's own.
 proc unit_of {pin} {
     set name [get_full_name $pin]
-    if {[regexp {^([^./]+)[./]} [string map {\\ {}} $name] -> unit]} {
+    if {[regexp {^(?:u_felgueiras\.)?([^./]+)[./]} [string map {\\ {}} $name] -> unit]} {
         return $unit
     }
     return top

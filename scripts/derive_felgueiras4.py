@@ -58,7 +58,11 @@ def in_design(name):
 
 def configuration(source):
     text = source.read_text()
-    out = [f"# {TOP}: " + HEADER.format(source=source)]
+    out = [f"# {TOP}: " + HEADER.format(source=source),
+           "# The gate-level runs of disable, 5 ms of simulated time, took 15.5",
+           "# minutes each on the derivative's synthesized netlist and ran past the",
+           "# 20-minute time-out on its final netlist, so every time-out is tripled.",
+           "patience = 3"]
     section = ""
     for line in text.splitlines():
         header = re.match(r"^\[\[?([\w.]+)\]\]?\s*$", line)

@@ -1,1 +1,7 @@
 run,stage,cells,area_um2,utilization_pct,core_wns_ps,core_tns_ps,hold_ps,overflow,drc,note
+cts-12619f790e,cts,80856,37813,54.4,10.6,0.0,-21.2,,,700 hold cells (0 scan_link  18 register  678 bank_input  4 port  0 logic); scan links across leaves 9000 before and 969 after stitching again; core_clk insertion 354.5/245.7 ps; skew 76.6/61.4 ps; SRAM lead 42.7 to 53.8/26.4 to 38.4 ps (SS/FF)
+route-68fc484c5c,route,81414,37839,54.5,0.1,0.0,-49.0,0,0,0 gcell edges over the reduced capacity; none over the tracks; 551 hold cells (0 scan_link  526 register  25 bank_input  0 port  0 logic); forwarded clock wire 70.06 and 70.23 um; core_clk insertion 306.9/202.8 ps; skew 66.8/48.2 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+eco-04ad530116,eco,81949,37880,54.5,0.1,0.0,5.3,,0,ECO round: setup 0.1 to 0.1 ps  hold -49.0 to 5.3 ps  limit violations 39 to 0  526 nets changed  10 hold cells on 1 ends; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+trim-bd39f7fc0d,trim,,,,,,,,,lanes centred at FF in round 2: fwd_clk[0] 71.22 um  setup 0.6 ps  hold 0.7 ps; fwd_clk[1] 77.04 um  setup 0.5 ps  hold 0.9 ps
+final-958fd729aa,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+final-3edf5e8239,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
