@@ -6,7 +6,9 @@ grid up to M9, one supply pair, four clock inputs and no analog pins. The
 baseband die holds four of them, one per antenna pair, and each block has its
 own subcarrier stream, AHB-Lite port, converter pins and supply bumps. What
 the ports do, the registers and the behaviour under reset are in
-:doc:`interface`. The floorplan and the clocking are in :doc:`plan`.
+:doc:`interface`. The floorplan and the clocking are in :doc:`plan`. The
+four-slot derivative ``felgueiras4`` has notes of its own in the last
+section.
 
 The block is not signed off. Its layout is that of the build final-4, on the
 outline frozen with the RTL, and every figure on this page comes from it
@@ -594,3 +596,482 @@ one on hclk and one on dac_clk. ASAP7's scan flops have an inverting output,
 so a chain may invert its data. ``scripts/scan_shift.py`` finds each chain's
 polarity from the netlist. The shift constraints give every other port 3 ns
 of tester delay on each side of the 10 ns period.
+
+Four-slot derivative
+--------------------
+
+``felgueiras4`` is the block built with four slots (:doc:`plan`, section
+"Four-slot derivative"). Its top holds ``felgueiras`` with four slots as
+``u_felgueiras`` and has the same ports. What the ports do, the resets, the
+frame format on the lanes, the clock definitions and the chip's constraints
+for the forwarded clocks are therefore those of the sections above. The
+block contains nine macros, the eight symbol banks and the twiddle RAM, and
+its outline, pin positions, clock trunk, supply bumps and power differ from
+those of felgueiras. This section gives them.
+
+The derivative is not signed off either. Every figure below comes from
+felgueiras4 signoff-1 unless another run is named. That is the derivative's
+whole sign-off run: its build through the views, sign-off, and the
+project's own checks on the same database with sign-off's parasitics. The
+figures of felgueiras quoted beside them are those of the sections above. On
+this layout sign-off's timing check misses only the converter lanes at SS
+and TT, for the cause given in section "Converter interface". The power and
+IR drop figures are estimates, because the SRAM views are typical-only and
+their power is assumed.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - felgueiras4
+   * - die
+     - 303.048 x 233.010 um (70,613 um²), 1.30 wide to 1 high, against
+       266.49 x 204.93 um for felgueiras
+   * - core
+     - 300.888 x 230.850 um, 1.08 um inside the die on every side
+   * - cells, taps and macros in the core
+     - 54.0% placed (``make felgueiras4-check-utilization``), 54.5% routed
+       with the clock tree and hold cells (sign-off)
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make felgueiras4-views`` writes the views into
+``build/felgueiras4/flow/views/`` from the database that
+``make felgueiras4-final`` builds. They are written and read back as for
+felgueiras, one corner or mode a session, and in felgueiras4 signoff-1
+``scripts/check_views.py`` passed all nine. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - corner and mode
+     - contents
+   * - layout
+     - ``felgueiras4.gds``
+     - none
+     - the routed block merged with the ASAP7 cell layouts. The nine SRAM
+       instances use the two masters of felgueiras, which are empty cells,
+       so the chip's merge must supply them.
+   * - abstract
+     - ``felgueiras4.lef``
+     - none
+     - outline, 207 signal pins on M4 and M5 at the edges, the VDD and VSS
+       pins on M9, and the obstructions of section "Keep-outs" below
+   * - timing models
+     - ``felgueiras4_SS.lib``, ``felgueiras4_FF.lib``
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode
+     - one cell, ``felgueiras4``, with the same kinds of arc and clock tree
+       tables as the models of felgueiras
+   * - netlist
+     - ``felgueiras4.v``
+     - none
+     - the final netlist, flat, with the scan chains stitched. Instance
+       names keep the ``u_felgueiras.`` prefix. Fill and tap cells are left
+       out.
+   * - parasitics
+     - ``felgueiras4_SS.spef``, ``felgueiras4_FF.spef``
+     - SS, FF
+     - one extraction under both names, made the way sign-off makes it,
+       with the via resistances. It differs from sign-off's own extraction
+       of the layout only in its date line.
+   * - constraints
+     - ``felgueiras4_func.sdc``, ``felgueiras4_shift.sdc``
+     - functional and scan shift
+     - the block's constraints as they time the built layout. The AHB
+       budgets count from the clock pin of
+       ``u_felgueiras.u_regs.u_host.host_cfg[313]$_DFFE_PP_``.
+
+The chip times the derivative's lanes with the constraints given for
+felgueiras in section "Hand-off views". Timed that way through the models
+of felgueiras4 signoff-1, with the block's driving cell on ``dac_clk`` and
+10 fF loads, in one OpenSTA 3.1.0 session for each corner, the worst lane
+reads -9.56 ps setup (``dac1_frame``) and -7.65 ps hold (``dac0_lane[4]``)
+at SS, and +0.24 ps and +0.64 ps at FF. That is within 0.3 ps of sign-off's
+timing of the block itself (section "Converter timing" below).
+
+Pins
+~~~~
+
+Pin size, layers and edges are those of felgueiras: 0.024 by 0.084 um,
+flush with the outline, on M4 at the west and east edges and on M5 at the
+north and south edges. Positions are pin centres along the edge from the
+lower left corner, as the final DEF of felgueiras4 signoff-1 gives them.
+The abstract gives the same positions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - felgueiras4 (um)
+     - felgueiras (um)
+   * - west
+     - ``sc_data[63:0]`` in, not in bit order
+     - y = 87.084 to 99.852 (26 bits), 110.892 (``[55]``), 135.180 to
+       145.836 (37 bits)
+     - y = 87.084 to 117.804
+   * - west
+     - ``sc_valid`` in, ``sc_ready`` out, ``sc_slot[1:0]`` in
+     - y = 137.292, 137.100, 137.484 ([1]) and 137.196 ([0])
+     - y = 105.708, 104.268, 106.860 and 106.668
+   * - west
+     - ``sc_sos`` in
+     - y = 144.684
+     - y = 98.028
+   * - north
+     - ``ahb_haddr[11:0]`` in
+     - x = 254.028 to 254.892 ([11:2]), 259.692 ([1]), 259.884 ([0])
+     - x = 235.788 to 236.652, 241.452, 241.548
+   * - north
+     - ``ahb_hwdata[31:0]`` in, ``ahb_hrdata[31:0]`` out
+     - x = 258.252 to 261.996, 254.988 to 257.964
+     - x = 240.012 to 243.756, 236.748 to 239.724
+   * - north
+     - ``ahb_hsel``, ``ahb_hready``, ``ahb_htrans[1:0]``,
+       ``ahb_hsize[2:0]``, ``ahb_hwrite`` in
+     - x = 259.500, 259.404, 259.308 ([1]) and 301.164 ([0]), 259.788 to
+       260.076, 262.092
+     - x = 241.164, 241.068, 241.260 and 264.396, 241.644 to 241.836,
+       243.852
+   * - north
+     - ``ahb_hprot[3:0]``, ``ahb_hburst[2:0]`` in (not read)
+     - x = 301.260 to 301.548, 301.644 to 302.028
+     - x = 264.492 to 265.164, 265.260 to 265.452
+   * - north
+     - ``ahb_hreadyout``, ``ahb_hresp`` out
+     - x = 258.060, 258.156
+     - x = 239.820, 239.916
+   * - north
+     - ``hclk``, ``hresetn`` in
+     - x = 262.188, 262.284
+     - x = 243.948, 244.044
+   * - east
+     - ``dac_rst_n`` in, then the converter pins in the order of
+       felgueiras
+     - y = 104.028, then 106.908 to 126.108 at 0.96 um pitch
+     - y = 89.964, then 92.844 to 112.044
+   * - south
+     - ``scan_in[7:0]`` in
+     - x = 146.748 to 150.108, 0.48 um pitch
+     - x = 128.460 to 131.820
+   * - south
+     - ``core_rst_n``, ``scan_clk``, ``core_clk``, ``scan_mode``,
+       ``scan_en`` in
+     - x = 150.588, 151.068, 151.548, 152.028, 152.508
+     - x = 132.300 to 134.220
+   * - south
+     - ``scan_out[7:0]`` out
+     - x = 152.988 to 156.348, 0.48 um pitch
+     - x = 134.700 to 138.060
+   * - top
+     - ``VDD``, ``VSS`` on M9
+     - section "Supply" below
+     - section "Power"
+
+The east and south groups keep their order and pitch and are centred on
+their edges as in felgueiras. ``dac_clk`` is at the middle of the east edge
+and ``core_clk`` at the middle of the south edge. The AHB group lies 18.24 um
+further east, over the east column, with ``ahb_htrans[0]``, ``ahb_hprot``
+and ``ahb_hburst`` next to the north-east corner. The subcarrier pins spread
+over the whole middle band, 58.8 um against 30.7 um in felgueiras, in two
+groups with ``sc_data[55]`` between them. The route from the precoder must
+reach both groups within the budget of section "Subcarrier input".
+
+Clocks
+~~~~~~
+
+Periods, uncertainties and sources are those of felgueiras.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - insertion in felgueiras4, SS and FF
+     - insertion in felgueiras, SS and FF
+   * - core_clk
+     - 313.3 ps, 208.3 ps (skew 67.5 ps, 50.1 ps)
+     - 286.0 ps, 188.9 ps (skew 68.1 ps, 47.5 ps)
+   * - hclk
+     - 132.3 ps, 86.0 ps
+     - 128.2 ps, 83.5 ps
+   * - dac_clk
+     - 124.3 ps, 76.5 ps
+     - 153.2 ps, 97.5 ps
+
+The core_clk and dac_clk figures come from ``make felgueiras4-check-clocks``
+with sign-off's extraction, and those of hclk from the final stage's report,
+as for felgueiras. core_clk and dac_clk are within the specification's
+350 ps insertion and 80 ps core_clk skew. The timing models carry these
+delays in their clock tree tables.
+
+core_clk enters at x = 151.548 um on the south edge. Its root, the core_clk
+scan multiplexer ``u_felgueiras.u_clocks.u_mux_core.u_mux``, is placed at
+the centre of the die, 112.6 um above the pin. Because the gap between the
+south tiles has no rows, the first buffer of the tree
+(``clkbuf_0_core_clk``, a BUFx24) is placed in slot 3's channel at (195.0,
+23.0) um. The port net runs 43.4 um east on M6 and 22.8 um up on M7 to it,
+66.5 um in all. The buffer's net runs 7.6 um up, 43.0 um back west on M6 and
+81.7 um up the centre line on M7 to the root, 134.3 um in all. This trunk of
+201 um is about twice that of felgueiras (:doc:`plan`, section "Four-slot
+derivative"), and it is why core_clk reaches the flops 27 ps later than in
+felgueiras with about the same skew.
+
+With an ideal 50% ``dac_clk`` the forwarded clocks leave with 48.86 to
+50.91% at SS, so ``dac_clk`` must again reach its pin with 46.2 to 54.0%.
+
+Subcarrier input
+~~~~~~~~~~~~~~~~
+
+The budgets are those of felgueiras. The slacks were read by sign-off's
+timing check in felgueiras4 signoff-1, one corner a session with sign-off's
+parasitics and the project's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - slack in felgueiras4, SS and FF
+     - slack in felgueiras, SS and FF
+   * - ``sc_data[63:0]``, ``sc_slot[1:0]``, ``sc_sos``, ``sc_valid``
+     - setup +6.9 ps and +36.7 ps, hold +189.0 ps and +213.4 ps
+     - setup +29.2 ps and +40.6 ps, hold +184.1 ps and +213.7 ps
+   * - ``sc_ready``
+     - setup +27.6 ps and +238.8 ps, hold +180.0 ps and +4.5 ps
+     - setup +18.6 ps and +241.9 ps, hold +186.0 ps and +3.2 ps
+
+The capture flop of ``sc_data[29]`` is the block's worst core_clk setup end
+at SS. Its path runs through the input buffer and five hold buffers that
+the scan shift repair put there. The chip must therefore keep to the budget
+exactly, as for felgueiras. The AHB port leaves the fabric more than 1.2 ns
+of setup slack at SS (1,290 ps at ``ahb_hrdata[0]``).
+
+Converter timing
+~~~~~~~~~~~~~~~~
+
+The figures below are those of the project's lane report
+(``make felgueiras4-check-lanes``) on the layout of felgueiras4 signoff-1,
+with sign-off's parasitics for SS and FF. Skew is defined as in section
+"Converter interface", and the window is again -40 to -11 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - antenna
+     - edge
+     - skew (ps)
+     - ±50 ps
+     - -40 to -11 ps
+   * - SS
+     - 0
+     - rising
+     - -46.9 to -3.4
+     - met
+     - missed at both ends
+   * - SS
+     - 0
+     - falling
+     - -46.5 to -2.8
+     - met
+     - missed at both ends
+   * - SS
+     - 1
+     - rising
+     - -45.8 to -2.5
+     - met
+     - missed at both ends
+   * - SS
+     - 1
+     - falling
+     - -45.7 to -2.2
+     - met
+     - missed at both ends
+   * - FF
+     - 0
+     - rising
+     - -36.8 to -12.2
+     - met
+     - met
+   * - FF
+     - 0
+     - falling
+     - -39.0 to -12.0
+     - met
+     - met
+   * - FF
+     - 1
+     - rising
+     - -36.6 to -12.0
+     - met
+     - met
+   * - FF
+     - 1
+     - falling
+     - -38.8 to -11.9
+     - met
+     - met
+
+The forwarded clocks' duty cycle at the pins is 48.9 to 50.9% at SS and 49.4
+to 50.6% at FF, within the specification's 45 to 55%. Sign-off's timing
+check reads the window as slack of -9.3 ps for setup and -7.6 ps for hold at
+SS, -3.0 ps and -1.9 ps at TT, and +0.53 ps and +0.70 ps at FF, where the
+window is met. The output stage and the lane trim are those of felgueiras,
+and the SS and TT misses stay open for the same cause. The trim stage
+centred both windows at FF in its second round, with port nets of
+71.22 um for ``fwd_clk[0]`` and 77.04 um for ``fwd_clk[1]``.
+
+The converter's receiver can rely on the following at the block pins. No
+lane or frame changes after its forwarded clock's edge, and none more than
+46.9 ps before it at SS or 39.0 ps before it at FF. A bit lasts at least
+994 ps at SS (48.86% of 2,034.5 ps) and 1,004 ps at FF (49.36%). Sampling a
+quarter bit time (254 ps) after each edge therefore leaves at least 256 ps
+before the sample and 692 ps after it at SS, and 266 ps and 710 ps at FF.
+These are within 1 ps of the margins of felgueiras, and a receiver set up
+for one block suits the other.
+
+Supply
+~~~~~~
+
+The grid is that of felgueiras over the larger outline. M8 carries 37
+horizontal straps beneath the M9 pins (18 of VDD, 19 of VSS) of the same
+width and pitch, joined to M9 at every crossing of the same net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - layer
+     - straps
+     - width, pitch
+     - first strap (left edge)
+     - extent
+   * - ``VDD``
+     - M9
+     - 24, vertical
+     - 1.6 um, 12.5 um
+     - x = 8.53 um
+     - y = 1.071 to 231.939 um
+   * - ``VSS``
+     - M9
+     - 24, vertical
+     - 1.6 um, 12.5 um
+     - x = 2.28 um
+     - y = 1.071 to 231.939 um
+
+The static drop was judged with the bump scheme of felgueiras: a 50 um
+array for each rail, each bump a 16 um pad over two straps of its rail, fed
+at three points 6 um apart on each strap. The larger outline takes 30 VDD
+bumps (180 feed points) and 24 VSS bumps (144). These are the feed points of
+the derivative's sign-off configuration. Written again from the final DEF of
+felgueiras4 signoff-1 by ``scripts/bump_sources.py``, they come out the
+same. The chip's bump map must put its bumps there, or the drop figures
+below no longer hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bump centres, x (um)
+     - bump centres, y (um)
+     - bumps
+   * - VDD
+     - 15.58, 65.58, 115.58, 165.58, 215.58, 265.58
+     - 12.5, 62.5, 112.5, 162.5, 212.5
+     - 30
+   * - VSS
+     - 34.33, 84.33, 134.33, 184.33, 234.33, 284.33
+     - 37.5, 87.5, 137.5, 187.5
+     - 24
+
+The block's static drop at the workload's power and the 0.7 V typical
+supply is as follows, with what it leaves of the specification's 2% for the
+bumps, the package and the chip's grid:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's drop (felgueiras4 signoff-1, estimate)
+     - specification
+     - left for the levels above
+   * - VDD
+     - 0.94% (6.58 mV)
+     - 2% (14 mV)
+     - 1.06% (7.42 mV)
+   * - VSS
+     - 1.34% (9.37 mV)
+     - 2% (14 mV)
+     - 0.66% (4.63 mV)
+
+VSS binds, and it leaves the levels above 0.11% less than in felgueiras.
+Its worst point is an SRAM clock buffer at (191.9, 84.8) um. The worst
+point of VDD is the twiddle RAM.
+
+The block draws 111.2 mW at the typical corner on the testbench's workload
+run at 1.0 GHz with all four slots active (felgueiras4 signoff-1). It is an
+estimate, because the SRAMs have typical-only views and their power is
+assumed: the specification's 4 mW for each of the eight 256x256 banks and
+1.5 mW for the twiddle RAM, 33.5 mW, with what their Liberty views state,
+57.0 mW of the total in sign-off's count. The activity comes from a
+simulation without cell delays, which leaves glitch power out. Four blocks
+draw about 445 mW on the same estimate. The drop figures rest on the same
+assumptions.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract has no halo, and the block's cells stop 1.08 um inside its
+outline, as in felgueiras. Only the strap counts differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layers
+     - over the block
+   * - Vt implant layers, M1 to M7
+     - blocked over the whole outline
+   * - M8
+     - blocked under the 37 horizontal straps (1.6 um wide, VDD and VSS
+       alternating 6.25 um apart). The 4.65 um gaps between them are free.
+   * - M9
+     - the VDD and VSS pins, 48 vertical straps alternating 6.25 um apart.
+       The 4.65 um gaps between them are free.
+   * - Pad
+     - free. The supply bumps land here on the M9 pins.
+
+Test
+~~~~
+
+Scan shift works as in felgueiras, with the same eight chains from
+``scan_in[i]`` to ``scan_out[i]``. Their lengths in the final netlist are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+     - inverts its data
+   * - 0 to 5
+     - core_clk
+     - 3,681 each
+     - yes
+   * - 6
+     - hclk
+     - 484
+     - no
+   * - 7
+     - dac_clk
+     - 140, of which 20 on the falling edge
+     - no
+
+``make felgueiras4-check-scan`` shifted through every chain of the final
+netlist without a mismatch. Sign-off's timing check met scan shift at SS,
+TT and FF, with at least 1.4 ns of setup slack and 3.8 ps of hold slack (at
+FF).

@@ -672,8 +672,9 @@ three-slot block it sits at the top of the gap, on the band's lower edge,
 86 um above the pin. The gap has no rows between the south tiles, and with
 slot 3 in the south-east quadrant no site lies within 39 um of the pin, so
 the tree builder puts the buffer on the port net in slot 3's channel, 44 um
-east of the gap. The trunk then runs 66 um to that buffer and 133 um up the
-channel to the root, 199 um against 99 um in the three-slot block, and it
+east of the gap. The trunk then runs 66 um to that buffer, and the
+buffer's wire comes back west and climbs the gap on M7 to the root, 134 um,
+so 201 um in all against 99 um in the three-slot block (routed). It
 adds about 36 ps at SS to every core_clk arrival (first clock tree stage,
 estimated wires: the root's output at 110 ps against 74 ps).
 

@@ -5,3 +5,4 @@ eco-04ad530116,eco,81949,37880,54.5,0.1,0.0,5.3,,0,ECO round: setup 0.1 to 0.1 p
 trim-bd39f7fc0d,trim,,,,,,,,,lanes centred at FF in round 2: fwd_clk[0] 71.22 um  setup 0.6 ps  hold 0.7 ps; fwd_clk[1] 77.04 um  setup 0.5 ps  hold 0.9 ps
 final-958fd729aa,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
 final-3edf5e8239,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+signoff-1,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,whole sign-off of the working build (layout inputs of 01a5ee2): SIGNOFF FAIL on the lane window at SS (-9.3 / -7.6 ps) and TT (-3.0 / -1.9 ps) with FF met (+0.53 / +0.70 ps); gatesim disable time-outs on the final netlist; mutants 25 of 30 on an earlier bench; no record row yet; own checks passed
