@@ -64,7 +64,11 @@ def configuration(source):
            "# 20-minute time-out on its final netlist, so every time-out is tripled.",
            "patience = 3"]
     section = ""
-    for line in text.splitlines():
+    lines = text.splitlines()
+    # felgueiras's own time-out setting and its comment stay behind
+    while lines and (lines[0].startswith("#") or lines[0].startswith("patience = ")):
+        lines.pop(0)
+    for line in lines:
         header = re.match(r"^\[\[?([\w.]+)\]\]?\s*$", line)
         if header:
             section = header.group(1)

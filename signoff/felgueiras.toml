@@ -1,3 +1,8 @@
+# The gate-level runs of disable, 5 ms of simulated time, take about 12
+# minutes each with the machine to themselves, and ran past the 20-minute
+# time-out with two whole runs sharing it (release 1.2), so every time-out
+# is doubled.
+patience = 2
 include = ["signoff/felgueiras.limits.toml", "signoff/felgueiras.power.toml"]
 design = "design.json"
 
