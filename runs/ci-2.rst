@@ -158,5 +158,29 @@ Both changes were then made. The four-slot bench and the derivative's bench
 now follow the layout chain on its threads, while the mutants still run,
 and ``make early`` takes ``SIGNOFF_JOBS`` like ``make test``. The bench chain
 is then ``make test`` alone, about 16 minutes in this run, and the layout
-chain about 7.5 minutes plus the two benches. The wall time of that layout
-is measured by the next CI run on the release commit and recorded there.
+chain about 7.5 minutes plus the two benches.
+
+That layout ran once, on a fresh clone of ``21bef10`` with an empty
+``HOME``, on all 15 cores (layout chain 8 threads, bench chain 7 jobs),
+from 04:43 to 05:12 UTC. Both release runs of release 1.2 shared the
+machine the whole time, with a load average of 30 to 36, so every step
+took longer than on an idle machine. Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          1
+    bench, coverage and mutants              passed       1516
+    four-slot bench                          passed        312
+    felgueiras4 bench                        passed        163
+    layout through placement                 passed        230
+    equivalence of the placed netlist        passed        136
+    early sign-off of the placed layout      passed        878
+    floorplan and scan targets               passed          8
+    wall time 1735 s, 0 not passed, logs in build/ci
+
+The bench chain took 1516 s and the layout chain 1727 s with the two
+benches, so the layout chain now sets the wall time, by about 3.5 minutes.
+On this loaded machine the run took 28.9
+minutes. The first run above, on a machine at about a third of this load,
+put the bench chain at 1069 s and the layout chain at 453 s, which with
+the two benches behind the layout chain gives about 18 minutes, an
+estimate that no run has measured yet.
