@@ -82,3 +82,10 @@ trim-db49d25d00,trim,,,,,,,,,lanes centred at FF in round 5: fwd_clk[0] 84.12 um
 final-e1cdea1498,final,65802,29390,54.8,14.1,0.0,6.3,,0,database and DEF for sign-off; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
 signoff-4,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,whole sign-off of 44e265b from a clean checkout: SIGNOFF OPEN with 26 checks passed; open only the lane-window items at SS (setup -10.2 / hold -7.6 ps) and TT (-3.2 / -2.2 ps); FF lanes +0.58 / +0.39 ps
 release-1.1,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,signoff run --release on the signoff-4 build (release commit a21c9bf): SIGNOFF FAIL on slack alone; its four failing items are the four pending lane-window rows at SS and TT; 27 checks passed and record matched signoff-4
+cts-48d67d601a,cts,64788,29307,54.7,26.0,0.0,-41.2,,,692 hold cells (0 scan_link  17 register  670 bank_input  5 port  0 logic); scan links across leaves 7306 before and 788 after stitching again; core_clk insertion 311.7/210.9 ps; skew 68.2/50.2 ps; SRAM lead 40.2 to 57.3/24.5 to 40.7 ps (SS/FF)
+route-d9718dd409,route,65494,29365,54.8,24.4,0.0,-49.1,0,0,0 gcell edges over the reduced capacity; none over the tracks; 699 hold cells (0 scan_link  632 register  67 bank_input  0 port  0 logic); forwarded clock wire 70.05 and 70.14 um; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
+eco-bd253cdf0c,eco,65802,29390,54.8,14.1,0.0,6.3,,0,ECO round: setup 24.4 to 14.1 ps  hold -49.1 to 6.3 ps  limit violations 0 to 0  474 nets changed  11 hold cells on 1 ends; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
+trim-db1ddf2489,trim,,,,,,,,,lanes centred at FF in round 5: fwd_clk[0] 84.12 um  setup 0.6 ps  hold 0.6 ps; fwd_clk[1] 68.76 um  setup 0.7 ps  hold 0.4 ps
+final-2f739f9d4f,final,65802,29390,54.8,14.1,0.0,6.3,,0,database and DEF for sign-off; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
+release-1.2-make,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,make signoff of 01a5ee2 (release 1.2) from a clean checkout beside the derivative's whole run: same layout and figures as signoff-4 (record 17 of 17); SIGNOFF FAIL on gatesim alone (gate-level disable runs had no verdict within 20 minutes at load 30 to 32) with the four lane rows open; own checks passed
+release-1.2,signoff,65802,29390,54.2,29.2,0.0,7.0,0,0,signoff run --release on that build: SIGNOFF FAIL on slack (the four pending lane rows) and gatesim (two of four gate-level disable runs on the final netlist had no verdict within 20 minutes at load 30 to 36); record 17 of 17; 27 checks passed

@@ -14,3 +14,18 @@ felgueiras,setup_slack_ns,-0.010225
 felgueiras,synth_cells,59640
 felgueiras,timed_endpoints,75472
 felgueiras,wire_length_um,440561
+felgueiras4,bench_cycles_per_sample,4
+felgueiras4,cell_area_um2,14591.9
+felgueiras4,core_area_um2,69460
+felgueiras4,die_area_um2,70613.2
+felgueiras4,excepted_endpoints,1100
+felgueiras4,exceptions,13
+felgueiras4,hold_slack_ns,-0.007634
+felgueiras4,max_delays_ns,1
+felgueiras4,multicycles,-1
+felgueiras4,period_ns,1
+felgueiras4,power_mw,111.24
+felgueiras4,setup_slack_ns,-0.009269
+felgueiras4,synth_cells,74673
+felgueiras4,timed_endpoints,95386
+felgueiras4,wire_length_um,552143

@@ -6,3 +6,9 @@ trim-bd39f7fc0d,trim,,,,,,,,,lanes centred at FF in round 2: fwd_clk[0] 71.22 um
 final-958fd729aa,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
 final-3edf5e8239,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
 signoff-1,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,whole sign-off of the working build (layout inputs of 01a5ee2): SIGNOFF FAIL on the lane window at SS (-9.3 / -7.6 ps) and TT (-3.0 / -1.9 ps) with FF met (+0.53 / +0.70 ps); gatesim disable time-outs on the final netlist; mutants 25 of 30 on an earlier bench; no record row yet; own checks passed
+cts-1287e42fad,cts,80856,37813,54.4,10.6,0.0,-21.2,,,700 hold cells (0 scan_link  18 register  678 bank_input  4 port  0 logic); scan links across leaves 9000 before and 969 after stitching again; core_clk insertion 354.5/245.7 ps; skew 76.6/61.4 ps; SRAM lead 42.7 to 53.8/26.4 to 38.4 ps (SS/FF)
+route-99371c7461,route,81414,37839,54.5,0.1,0.0,-49.0,0,0,0 gcell edges over the reduced capacity; none over the tracks; 551 hold cells (0 scan_link  526 register  25 bank_input  0 port  0 logic); forwarded clock wire 70.06 and 70.23 um; core_clk insertion 306.9/202.8 ps; skew 66.8/48.2 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+eco-3b5ed08ea5,eco,81949,37880,54.5,0.1,0.0,5.3,,0,ECO round: setup 0.1 to 0.1 ps  hold -49.0 to 5.3 ps  limit violations 39 to 0  526 nets changed  10 hold cells on 1 ends; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+trim-440ed01ddd,trim,,,,,,,,,lanes centred at FF in round 2: fwd_clk[0] 71.22 um  setup 0.6 ps  hold 0.7 ps; fwd_clk[1] 77.04 um  setup 0.5 ps  hold 0.9 ps
+final-76961985cd,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign-off; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+signoff-2,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,whole sign-off of 01a5ee2 (release 1.2) from a clean checkout with --record: SIGNOFF OPEN with 27 checks passed; open only the lane-window items at SS (-9.3 / -7.6 ps) and TT (-3.0 / -1.9 ps); FF lanes +0.53 / +0.70 ps; own checks passed
