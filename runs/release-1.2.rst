@@ -69,9 +69,20 @@ The release run on the same build ended, as printed::
 Under ``--release`` the four pending rows fail. This time the gate-level
 runs of ``disable`` on the synthesized netlist ended within the 20 minutes
 and two of the four on the final netlist did not; the machine then also ran
-the derivative's release run and CI, at a load average of 30 to 36. The
-gate-level check was not run again on a quiet machine within this record.
-In signoff-4, alone on the machine, all 24 items passed. After this
+the derivative's release run and CI, at a load average of 30 to 36. Run
+again on the same build with ``--only gatesim -j 8`` (05:16 to 05:53 UTC),
+beside the derivative's release run alone, at a load average of about 23,
+the four runs on the final netlist again had no verdict within 20 minutes,
+while those on the synthesized netlist ended in 18 to 19 minutes::
+
+    FAIL  gatesim      22 of 24 items passed, 2242 s
+            fail final/test=disable: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+            fail final/test=twiddle_rate: fails from seed1, seed2, seed3, ones: not run, since test=disable.seed3 had timed out
+
+In signoff-4, alone on the machine, all 24 items passed. A gate-level run
+of ``disable`` on felgueiras's final netlist thus needs the machine nearly
+to itself to end within sign-off's default time-out, which is why the
+configuration now doubles it. After this
 release the configuration doubles sign-off's time-outs (``patience = 2``,
 commit ``21bef10``), as the derivative's already triples them.
 
