@@ -24,7 +24,7 @@ and on each build, once its sign-off had ended (the derivative's while its
 own checks still ran)::
 
     signoff run signoff/felgueiras.toml --release --out build/signoff_release     04:10 to 05:13 UTC
-    signoff run signoff/felgueiras4.toml --release --out build/signoff_release    04:43 UTC to its end
+    signoff run signoff/felgueiras4.toml --release --out build/signoff_release    04:43 to 06:17 UTC
 
 The derivative's run wrote its main figures to ``runs/signoff.csv``, its
 first rows there, which its release run then compared with. Between the
@@ -101,7 +101,21 @@ and -7.6 ps at SS, -3.0 and -1.9 ps at TT), and every own check passed.
 Its gate-level runs passed within the tripled time-outs, and its layout and
 figures are those of signoff-1 on the working build.
 
-The derivative's release run had not ended when this record was written.
+The release run on the same build ended, as printed::
+
+    FAIL  slack        32 of 36 items passed, 3737 s
+            fail output_setup/func/SS: -0.009269 ns (at least 0), dac_clk to dac1_frame; 18 of 61 endpoints miss [open: converter lanes -9.3 ps ...]
+            fail output_hold/func/SS: -0.007634 ns (at least 0), dac_clk to dac0_lane[4]; 18 of 61 endpoints miss [open: converter lanes -7.6 ps ...]
+            fail output_setup/func/TT: -0.002966 ns (at least 0), dac_clk to dac1_frame; 18 of 61 endpoints miss [open: converter lanes -3.0 ps ...]
+            fail output_hold/func/TT: -0.001909 ns (at least 0), dac_clk to dac0_lane[4]; 18 of 61 endpoints miss [open: converter lanes -1.9 ps ...]
+    PASS  gatesim      24 of 24 items passed, 4048 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL felgueiras4 (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It failed on slack alone, and its four failing items are exactly the four
+pending rows, at the figures of signoff-2. Every other check passed, the
+lanes' FF items among them, and ``record`` found the main figures within 2%
+of those that signoff-2 had just recorded.
 
 Against the README
 ------------------
