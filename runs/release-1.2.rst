@@ -82,7 +82,15 @@ while those on the synthesized netlist ended in 18 to 19 minutes::
 In signoff-4, alone on the machine, all 24 items passed. A gate-level run
 of ``disable`` on felgueiras's final netlist thus needs the machine nearly
 to itself to end within sign-off's default time-out, which is why the
-configuration now doubles it. After this
+configuration now doubles it. With that configuration (commit ``21bef10``)
+copied into the same checkout, ``--only gatesim -j 8`` on the same build
+passed all 24 items (05:56 to 06:21 UTC, beside the end of the derivative's
+release run)::
+
+    PASS  gatesim      24 of 24 items passed, 1508 s
+
+This run is not part of the release, whose configuration is that of
+``01a5ee2``. After this
 release the configuration doubles sign-off's time-outs (``patience = 2``,
 commit ``21bef10``), as the derivative's already triples them.
 
