@@ -57,6 +57,14 @@ def _clamp(x, events, name):
     return y
 
 
+def _clamp_product(x, events):
+    """Saturates a twiddle product, counting low and high clamps apart."""
+    if events is not None:
+        events["product low"] = events.get("product low", 0) + int(np.count_nonzero(x < -32768))
+        events["product high"] = events.get("product high", 0) + int(np.count_nonzero(x > 32767))
+    return sat16(x)
+
+
 def bitrev(value, bits):
     result = 0
     for _ in range(bits):
@@ -201,8 +209,8 @@ def ifft_in_place(bins_i, bins_q, scale=SCALE_ALL, table=None, events=None):
         top_im = _clamp(rs(im[:, 0] + im[:, 1], shift), events, "ifft")
         d_re = _clamp(rs(re[:, 0] - re[:, 1], shift), events, "ifft")
         d_im = _clamp(rs(im[:, 0] - im[:, 1], shift), events, "ifft")
-        bottom_re = _clamp((d_re * w_re - d_im * w_im + 2 ** 14) >> 15, events, "ifft")
-        bottom_im = _clamp((d_re * w_im + d_im * w_re + 2 ** 14) >> 15, events, "ifft")
+        bottom_re = _clamp_product((d_re * w_re - d_im * w_im + 2 ** 14) >> 15, events)
+        bottom_im = _clamp_product((d_re * w_im + d_im * w_re + 2 ** 14) >> 15, events)
 
         re = np.stack([top_re, bottom_re], axis=1).reshape(points)
         im = np.stack([top_im, bottom_im], axis=1).reshape(points)

@@ -24,8 +24,9 @@ def nco_word(megahertz):
 
 
 def slot_run(slot, mode, window, freq, route, plan, gain=fm.GAIN_RESET, scale=fm.SCALE_ALL,
-         disable=False, debug=False, name=None):
+         disable=False, debug=False, name=None, tone=None):
     return {
+        "tone": tone,
         "name": name or str(slot),
         "slot": slot,
         "cfg": fm.slot_cfg_value(mode, window, scale),
@@ -84,6 +85,9 @@ SCENARIOS = {
     "long_life": [
         slot_run(2, NR, 8, 70, 3, [0, UNDERRUN, UNDERRUN], gain=0xFFFF_FFFF, scale=0x07F),
     ],
+    "product_clip": [
+        slot_run(2, NR, 8, 30, 3, [0], scale=0x200, disable=True, tone=(37, 24000, 24000)),
+    ],
     "four_slots": [
         slot_run(0, NR, 8, -75, 1, [0, 1]),
         slot_run(1, NR, 8, -25, 2, [0, 1]),
@@ -97,6 +101,17 @@ SCENARIOS = {
 # each sum clips both ways in I and Q.
 SATURATING = {"long_life": (0, 1)}
 
+# Scenarios whose transform saturates twiddle products on purpose. Each symbol
+# is one subcarrier (bin, I, Q) of magnitude 33,941, above full scale, and
+# only the last stage halves. A butterfly then has one non-zero input, so its
+# sums never grow, and a product clamps wherever the twiddle turns the tone
+# close to an axis. The last stage's twiddle is 1 and its sums pass each
+# clamped product on, so a wrong clamp value reaches the antennas. The
+# generator refuses such a scenario unless products clamp at least 20 times
+# each way and no unit after the transform saturates. A butterfly sum clamps
+# where its one input is a product clamped at -32,768 and the sum negates it.
+PRODUCT_CLIPPING = {"product_clip"}
+
 
 def random_symbol(rng, points, qam16):
     bins_i = [0] * points
@@ -109,6 +124,14 @@ def random_symbol(rng, points, qam16):
         else:
             bins_i[k] = rng.choice((-QPSK_LEVEL, QPSK_LEVEL))
             bins_q[k] = rng.choice((-QPSK_LEVEL, QPSK_LEVEL))
+    return fm.beats_from_bins(bins_i, bins_q)
+
+
+def tone_symbol(points, k, level_i, level_q):
+    bins_i = [0] * points
+    bins_q = [0] * points
+    bins_i[k] = level_i
+    bins_q[k] = level_q
     return fm.beats_from_bins(bins_i, bins_q)
 
 
@@ -131,7 +154,11 @@ def build_run(scenario, entry):
 
     # QPSK on even symbols, 16-QAM on odd ones
     rng = random.Random(zlib.crc32(f"{scenario}/{entry['name']}".encode()))
-    symbols = [random_symbol(rng, cfg["points"], index % 2 == 1) for index in range(symbol_count)]
+    if entry["tone"] is None:
+        symbols = [random_symbol(rng, cfg["points"], index % 2 == 1)
+                   for index in range(symbol_count)]
+    else:
+        symbols = [tone_symbol(cfg["points"], *entry["tone"])] * symbol_count
 
     events = {}
     chain = fm.slot_chain(entry["cfg"], symbols, entry["plan"], entry["freq"], entry["disable"],
@@ -164,6 +191,14 @@ def write_run(folder, entry, symbols, chain):
 def check_levels(scenario, entries, chains, events):
     """Refuses a scenario that saturates anywhere or carries next to nothing."""
     for entry, chain, counts in zip(entries, chains, events):
+        if scenario in PRODUCT_CLIPPING:
+            counts = dict(counts)
+            low = counts.pop("product low", 0)
+            high = counts.pop("product high", 0)
+            counts.pop("ifft", 0)
+            if min(low, high) < 20:
+                raise SystemExit(f"{scenario} slot {entry['name']}: products clamp {low} times "
+                                 f"low and {high} times high")
         if any(counts.values()):
             raise SystemExit(f"{scenario} slot {entry['name']}: saturation {counts}")
         x_peak = max(int(np.max(np.abs(part))) for x in chain["x"] for part in x)
@@ -211,12 +246,16 @@ def generate(scenario, root):
 
     write_lines(folder / "twiddle.hex", "%08x", fm.twiddle_words())
     summary = []
-    for entry, (symbols, chain, _) in zip(entries, built):
+    for entry, (symbols, chain, events) in zip(entries, built):
         frames, first = write_run(folder, entry, symbols, chain)
         x_peak = max(int(np.max(np.abs(part))) for x in chain["x"] for part in x)
         r_peak = max(int(np.max(np.abs(part))) for part in chain["r"])
-        summary.append(f"slot{entry['name']}: {frames} frames, first non-zero {first}, "
-                       f"IFFT peak {100 * x_peak / 32768:.1f}% FS, rotator peak {r_peak}")
+        line = (f"slot{entry['name']}: {frames} frames, first non-zero {first}, "
+                f"IFFT peak {100 * x_peak / 32768:.1f}% FS, rotator peak {r_peak}")
+        if scenario in PRODUCT_CLIPPING:
+            line += (f", products clamped {events['product low']} times low and "
+                     f"{events['product high']} high, sums {events['ifft']}")
+        summary.append(line)
 
     size = sum(path.stat().st_size for path in folder.iterdir())
     print(f"{scenario}: {size / 1e6:.2f} MB")

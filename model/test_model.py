@@ -155,6 +155,26 @@ def test_saturation_is_counted():
     assert events["ifft"] > 0
 
 
+def test_product_clamps_are_counted_apart():
+    events = {}
+    bins_i = np.zeros(1024, dtype=np.int64)
+    bins_q = np.zeros(1024, dtype=np.int64)
+    bins_i[37] = 24000
+    bins_q[37] = 24000
+    fm.ifft(bins_i, bins_q, scale=0x200, events=events)
+    assert events["product low"] >= 20
+    assert events["product high"] >= 20
+
+
+def test_weak_clipping_scenario_is_refused(monkeypatch):
+    import gen_vectors as gv
+    entry = dict(gv.SCENARIOS["product_clip"][0], tone=(37, 20000, 20000))
+    monkeypatch.setitem(gv.SCENARIOS, "product_clip", [entry])
+    symbols, chain, events = gv.build_run("product_clip", entry)
+    with pytest.raises(SystemExit, match="products clamp 0 times low"):
+        gv.check_levels("product_clip", [entry], [chain], [events])
+
+
 # prefix and window
 
 @pytest.mark.parametrize("window", [4, 8, 16])

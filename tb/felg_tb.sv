@@ -1204,6 +1204,20 @@ module felg_tb;
     finish_lives();
   endtask
 
+  // The extended stream, then one life of product_clip on each built slot in
+  // turn. Its transform clamps twiddle products both ways, and each slot has a
+  // multiplier of its own, so each slot's clamp values reach the antennas.
+  task automatic run_extended();
+    run_plain(NUM_SLOTS == 4 ? 'b1111 : 'b0100);
+    for (int slot = 0; slot < NUM_SLOTS; slot++) begin
+      second_slot = slot;
+      go[slot] = 1;
+      setup(4);
+      play_now(4, periods_of(4), planned_ending(4));
+      finish_lives();
+    end
+  endtask
+
   task automatic run_workload();
     longint latest;
     for (int set = 0; set < NUM_SLOTS; set++)
@@ -2198,6 +2212,9 @@ module felg_tb;
               cfg_words[set * 32 + 3] = cfg(set, 3) & ~32'h30 | 32'h20;
           end
         end
+        load_set(4, "tests/cases/product_clip/slot2");
+        if (!set_used[4])
+          fatal("tests/cases/product_clip/slot2 is missing");
       end
       "staggered": start_run("staggered", 'b0111);
       "mode_change": start_run("mode_change", 'b10001);
@@ -2219,7 +2236,7 @@ module felg_tb;
       "workload": run_workload();
       "lte_single": run_plain('b0001, 2, DISABLE);
       "nr_single": run_nr_single();
-      "extended": run_plain(NUM_SLOTS == 4 ? 'b1111 : 'b0100);
+      "extended": run_extended();
       "staggered": run_staggered();
       "mode_change": run_mode_change();
       "disable": run_disable();
