@@ -184,3 +184,13 @@ minutes. The first run above, on a machine at about a third of this load,
 put the bench chain at 1069 s and the layout chain at 453 s, which with
 the two benches behind the layout chain gives about 18 minutes, an
 estimate that no run has measured yet.
+
+The CI service's run
+--------------------
+
+The project's CI service then ran ``.ci/run`` on the landing that ends with
+``f197687``, whose ``.ci/run`` is the one of ``21bef10`` above, and it
+passed in 818 s (13.6 minutes), within the 20-minute aim. That is the wall
+time that the service reports; its step times and its machine's core count
+are not on record, since the service keeps the output only of a run that
+failed.

@@ -131,3 +131,13 @@ Against the README
 The README's figures for felgueiras are signoff-4's, which this release's
 runs gave again on the same layout, and those for felgueiras4 are
 signoff-1's, which signoff-2 gave again. None of them changes.
+
+After the release
+-----------------
+
+felgueiras's ``make signoff`` from a clean checkout of ``40bbc59``, which
+holds the doubled time-outs and the bench's ``product_clip`` lives, ended
+SIGNOFF OPEN with the gate-level check passing and the final DEF byte for
+byte that of this release's build (``runs/signoff-5.rst``). The derivative's
+checks that read the bench were repeated on that commit
+(``runs/felgueiras4/bench-3.rst``). Neither is part of release 1.2.
