@@ -194,3 +194,25 @@ passed in 818 s (13.6 minutes), within the 20-minute aim. That is the wall
 time that the service reports; its step times and its machine's core count
 are not on record, since the service keeps the output only of a run that
 failed.
+
+On an idle machine
+------------------
+
+A fresh clone of ``654daec``, which adds the ``product_clip`` lives to
+``extended``, ran ``.ci/run`` as above with an empty ``HOME`` on all 15 cores
+(layout chain 8 threads, bench chain 7 jobs), from 08:20 to 08:33 UTC, with
+nothing else running on the machine. Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          1
+    bench, coverage and mutants              passed        712
+    four-slot bench                          passed        134
+    felgueiras4 bench                        passed        100
+    layout through placement                 passed        136
+    equivalence of the placed netlist        passed         56
+    early sign-off of the placed layout      passed        346
+    floorplan and scan targets               passed          4
+    wall time 782 s, 0 not passed, logs in build/ci
+
+The bench chain took 712 s and the layout chain 776 s with the two benches
+behind it, so the run took 13.0 minutes, within the 20-minute aim.
