@@ -50,6 +50,17 @@ layout-checks:
 	$(MAKE) --no-print-directory early
 	$(MAKE) --no-print-directory check-floorplan
 
+# The reference model's own tests, and the bench vectors written again into
+# build/vectors and compared with tests/cases, which must be as generated
+.PHONY: model-checks
+model-checks:
+	python3 -m pytest -q -p no:cacheprovider model/
+	@rm -rf build/vectors
+	@python3 model/gen_vectors.py --out build/vectors > /dev/null
+	@diff -r -q --exclude=checks --exclude=README.rst tests/cases build/vectors \
+		|| { echo "vectors: tests/cases differs from what model/gen_vectors.py writes"; exit 1; }
+	@echo "vectors: tests/cases is as generated"
+
 # Feed points of the drop analysis, from the power grid of the floorplan,
 # which the later stages keep
 .PHONY: power-sources
