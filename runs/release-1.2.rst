@@ -141,3 +141,7 @@ SIGNOFF OPEN with the gate-level check passing and the final DEF byte for
 byte that of this release's build (``runs/signoff-5.rst``). The derivative's
 checks that read the bench were repeated on that commit
 (``runs/felgueiras4/bench-3.rst``). Neither is part of release 1.2.
+
+The derivative's whole run was then repeated from a clean checkout of
+``716d3e4`` (``runs/felgueiras4/signoff-3.rst``): the same final DEF, SIGNOFF
+OPEN with 28 checks passing and only its four lane rows open.

@@ -14,3 +14,4 @@ final-76961985cd,final,81949,37880,54.5,0.1,0.0,5.3,,0,database and DEF for sign
 signoff-2,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,whole sign-off of 01a5ee2 (release 1.2) from a clean checkout with --record: SIGNOFF OPEN with 27 checks passed; open only the lane-window items at SS (-9.3 / -7.6 ps) and TT (-3.0 / -1.9 ps); FF lanes +0.53 / +0.70 ps; own checks passed
 release-1.2,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,signoff run --release on the signoff-2 build (release commit 01a5ee2): SIGNOFF FAIL on slack alone; its four failing items are the four pending lane rows at SS and TT; 28 checks passed and record matched signoff-2
 bench-3,bench,,,,,,,,,signoff --only design bench coverage mutants gatesim on 40bbc59 with the product_clip lives: bench 12 of 12 runs; coverage 99.37/98.19%; mutants 28 of 30 (the multiplier clamp mutant now caught by extended) and 20 of 20; gatesim 24 of 24 on signoff-2 netlists
+signoff-3,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,make felgueiras4-signoff of 716d3e4 from a clean checkout: same final DEF as signoff-2; SIGNOFF OPEN with 28 checks passed; open only the four lane rows; mutants 28 of 30 and 20 of 20; gatesim 24 of 24; record 17 of 17; own checks passed with signoff-2 tables
