@@ -216,3 +216,20 @@ nothing else running on the machine. Every step passed::
 
 The bench chain took 712 s and the layout chain 776 s with the two benches
 behind it, so the run took 13.0 minutes, within the 20-minute aim.
+
+A fresh clone of ``910947c``, which adds the step ``make model-checks``
+(the reference model's tests, and ``tests/cases`` compared with what the
+vector generator writes), ran the same way from 10:08 to 10:21 UTC, alone on
+the machine. Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          0
+    model tests and vectors as generated     passed          5
+    bench, coverage and mutants              passed        689
+    four-slot bench                          passed        134
+    felgueiras4 bench                        passed        107
+    layout through placement                 passed        101
+    equivalence of the placed netlist        passed         55
+    early sign-off of the placed layout      passed        363
+    floorplan and scan targets               passed          3
+    wall time 775 s, 0 not passed, logs in build/ci
