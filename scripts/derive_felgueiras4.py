@@ -32,10 +32,11 @@ BENCH_DEFINES = ["FELG_FOUR_SLOTS"]
 # symbol and table read-back.
 BENCH_RUNS_REPLACED = {"+test=twiddle_rate": "+test=four_slots"}
 
-# Outline goal until the outline joins the locked limits: 54% utilization of
-# the placed cells, taps and macros at the first placement, 1.3 wide to 1 high
-# (plan, Four-slot derivative).
-DIE_AREA_GOAL_UM2 = 70648
+# The outline goal (54% utilization of the placed cells, taps and macros at the
+# first placement, 1.3 wide to 1 high; plan, Four-slot derivative) now stands in
+# the locked limits, so this script writes none. Set a figure here only for an
+# outline that the limits do not hold yet.
+DIE_AREA_GOAL_UM2 = None
 
 
 def description(source):

@@ -104,3 +104,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_cycles_per_sample"
 max = 4.0
+
+# Outline of the derivative, fixed at its first placement: 54% utilization of the placed cells, taps and
+# macros, 1.3 wide to 1 high
+[[goal]]
+figure = "die_area_um2"
+max = 70648
