@@ -264,10 +264,32 @@ the domains, three to four hclk cycles. A configuration write completes at
 once (OKAY) when no earlier request is waiting for its acknowledge, and is
 otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives. A
 ``SLOT_CFG`` write always takes one wait state, because its mode check is made
-on the write data. A ``STATUS`` clear reaches the core three to four hclk
-cycles after its OKAY, and the flag reads low two to three cycles later.
+on the write data. A ``STATUS`` clear of a core flag reaches the core three
+to four hclk cycles after its OKAY, and the flag reads low two to three
+cycles later.
 Accesses to core status and to the twiddle table are held with
 ``ahb_hreadyout`` low until the core answers.
+
+``STATUS.UNDERFLOW`` is cleared in the dac_clk domain and not through the
+core. A ``STATUS`` write with bit 16 set makes one clear when its data
+phase completes. The clear adds no wait state, and the write is held only
+as a configuration write is, for the clears of core flags that it carries.
+In simulation the flag falls at the third dac_clk edge after the write's
+OKAY, 4.07 to 6.10 ns after it. It then passes two hclk flops on its way
+back, so a ``STATUS`` read whose data phase starts three or more hclk
+cycles after the write's OKAY reads ``UNDERFLOW`` low, unless another
+underflow came, and a read that starts two cycles after it still reads
+the flag set. In silicon each crossing may take up to 1 ns and a first
+synchronizer stage may resolve late, so the flag can reach the hclk flops
+just after the second hclk edge and the bound there is four hclk cycles.
+Software should wait four.
+
+Every clear is taken, also when ``STATUS`` writes follow each other in
+consecutive data phases, which is possible while the core link is down.
+This needs the hclk period to exceed the dac_clk period by more than the
+setup plus hold of a flop, because each clear is a change of level that
+lasts one hclk cycle and dac_clk must sample it at least once. At 250 and
+491.52 MHz the margin is 1.97 ns.
 
 Register map
 ~~~~~~~~~~~~
@@ -288,7 +310,7 @@ writes to them end with ERROR.
      - ``ID``
      - RO
      - hclk
-     - 0x4647_0000 + number of slots
+     - 0x4647_0100 + number of slots
    * - 0x004
      - ``FRAME_COUNT``
      - RO
@@ -345,6 +367,18 @@ Fields
      - bits
      - field
      - meaning
+   * - ``ID``
+     - 7:0
+     - ``SLOTS``
+     - number of slots built, 3 or 4
+   * - ``ID``
+     - 15:8
+     - ``REVISION``
+     - layout revision, 1 (see "Layout revisions")
+   * - ``ID``
+     - 31:16
+     - ``DESIGN``
+     - 0x4647
    * - ``STATUS``
      - 3:0
      - ``DROP``
@@ -360,7 +394,7 @@ Fields
    * - ``STATUS``
      - 16
      - ``UNDERFLOW``
-     - the serializer found the FIFO empty; cleared only by dac_rst_n (RO)
+     - the serializer found the FIFO empty (W1C, also cleared by dac_rst_n)
    * - ``STATUS``
      - 17
      - ``CORE_RESET``
@@ -466,6 +500,12 @@ Requests that meet
      - both load; order between slots is free
    * - ``STATUS`` W1C and a new event in the same cycle
      - the flag stays set
+   * - ``UNDERFLOW`` clear and an underflow in the same dac_clk cycle
+     - the flag stays set. An underflow one cycle after the clear sets it
+       again, and the hclk view may never show it low
+   * - two ``STATUS`` writes clearing ``UNDERFLOW`` back to back
+     - each makes a clear. With the core link up the second is held until
+       the first is acknowledged, as for configuration writes
    * - twiddle access cut off by a core reset
      - ERROR, and the RAM is unchanged
 
@@ -494,25 +534,85 @@ reset.
        and waits for a symbol. The twiddle RAM keeps its contents.
    * - ``hresetn``
      - returns the hclk registers to their reset values and clears the
-       sticky flags; the AHB port gives OKAY with no wait state while in
-       reset, and in the two hclk cycles after hresetn rises that its
-       synchronizer takes, and acts on no transfer then. ``STATUS`` shows the
-       sticky flags clear until the full copy below has been taken. The core
-       clears its flags and drop counts with that copy, about 35 ns after
-       hresetn rises, so a beat dropped in that time may or may not be
-       counted; the flag and the count always agree. After it the hclk side requests a full
-       copy. A slot that is running takes only ``ENABLE`` = 0 from that copy,
-       finishes its period with the mode, window, scaling, gains, routing and
-       frequency that it had, drains, and only then takes the rest of the
-       registers. A slot that is idle takes all of them at once.
+       core's sticky flags; the AHB port gives OKAY with no wait state
+       while in reset, and in the two hclk cycles after hresetn rises that
+       its synchronizer takes, and acts on no transfer then. ``STATUS``
+       shows the core's sticky flags clear until the full copy below has
+       been taken. The core clears its flags and drop counts with that
+       copy, about 35 ns after hresetn rises, so a beat dropped in that time
+       may or may not be counted; the flag and the count always agree.
+       After it the hclk side requests a full copy. A slot that is running
+       takes only ``ENABLE`` = 0 from that copy, finishes its period with
+       the mode, window, scaling, gains, routing and frequency that it had,
+       drains, and only then takes the rest of the registers. A slot that
+       is idle takes all of them at once.
    * - ``dac_rst_n``
      - drives the lanes, frame lanes and forwarded clocks low and empties the
        FIFO. The core side of the FIFO stays in reset too, so the frames stop
        and the slots pause where they are; they go on when both sides are out
        of reset. The frames that were in the FIFO or in flight are lost, so the
        first sample sent afterwards is the frame that ``FRAME_COUNT`` names
-       when the frames start again.
+       when the frames start again. ``STATUS.UNDERFLOW`` is cleared.
 
 A reset of one domain is seen by the others through two flops of their own,
 so the effects above follow the reset edge by two to three cycles of each
 other clock.
+
+The clear of ``UNDERFLOW`` has no reset at either end. A clear is made by
+each ``STATUS`` write with bit 16 set that completes before the register
+file is in reset, and it then reaches the flag whatever the hclk or core
+domain does. hresetn reaches the register file two to three hclk cycles
+after it falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - clear already made
+     - ``STATUS`` write during the reset
+     - first hclk cycle after the reset
+   * - ``core_rst_n``
+     - takes effect as usual
+     - completes at once with OKAY and clears the flag as usual
+     - a read shows ``UNDERFLOW`` as before the reset. A write clears it
+       and waits, like a configuration write, for the full copy once the
+       link is up
+   * - ``hresetn``
+     - takes effect as usual
+     - OKAY, no clear. A write held when the reset reaches the register
+       file makes no clear either
+     - the first transfer taken has its address phase in the third hclk
+       cycle after hresetn rises. A read then shows ``UNDERFLOW`` through
+       its synchronizer, which runs through the reset, so unlike the
+       core's flags it is not shown clear until the copy. A write clears
+       it as usual
+   * - ``dac_rst_n``
+     - clears the flag if it arrives before the reset, else it has no
+       effect
+     - no effect. The clear is taken while the flag is held clear, or at
+       the latest in the third dac_clk cycle after the domain leaves
+       reset, before the serializer can have started
+     - a read shows ``UNDERFLOW`` clear once the start of the reset has
+       crossed, two to three dac_clk and then two to three hclk cycles
+       after dac_rst_n falls. ``DAC_RESET`` reads 1 until its end has
+       crossed the same way. A write has no effect, since the flag is clear
+
+Layout revisions
+----------------
+
+``ID.REVISION`` names the layout. Revision 0 is release 1.2, and revision 1
+is release 1.2 with ECO 1 made on its routed database. The two differ only
+in ``UNDERFLOW`` and in the ``ID`` value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - ``ID`` (3 slots, 4 slots)
+     - ``STATUS.UNDERFLOW``
+   * - 0
+     - 0x4647_0003, 0x4647_0004
+     - RO. A write of bit 16 is ignored and only dac_rst_n clears the flag
+   * - 1
+     - 0x4647_0103, 0x4647_0104
+     - W1C as described above, and dac_rst_n clears it too

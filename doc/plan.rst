@@ -307,6 +307,10 @@ sequencer's one-cycle pulse that starts a frame, ``sample_tick`` is
      - units
      - the core copy of each slot's configuration, ``clear_drop``,
        ``clear_underrun``, ``clear_bad_slot``
+   * - ``u_regs``
+     - ``u_dac``
+     - ``underflow_clear_toggle`` (hclk level, one change per clear, from
+       ECO 1)
    * - units
      - ``u_regs``
      - per-slot status (count, busy, playing, bank states, drops,
@@ -382,9 +386,35 @@ at 80.8 ps.
        both antennas
    * - dac_clk to hclk, underflow
      - level through two flops
+   * - hclk to dac_clk, underflow clear (ECO 1)
+     - toggle in hclk, two flops and a flop holding the last value in
+       dac_clk, none of them reset; a difference is one clear
    * - resets between domains
      - each end of a crossing stays in reset until both domains are out of
-       reset, each learning the other's state through two flops
+       reset, each learning the other's state through two flops, except for
+       the underflow clear
+
+The underflow clear runs outside the resets on purpose. A reset of the
+toggle would itself make a clear whenever an odd number had been made, and
+could drop one that was still in the synchronizer. The dac_clk flops keep
+running during a dac_clk reset, so a clear made then is taken while the flag
+is held clear, or in the first three cycles after the reset, when the
+serializer is still waiting for its four frames and no underflow can come.
+A toggle level lasts at least one hclk cycle (4 ns, 1.97 dac_clk periods),
+so the scheme needs the hclk period to exceed the dac_clk period by more
+than the first flop's setup and hold. At the specified rates the margin is
+1.97 ns. Because the toggle has no reset, a four-state simulation must give
+it a value. Left unknown, it stays so and no clear ever acts.
+
+Every crossing direction between core_clk, hclk and dac_clk is bounded to
+one core_clk period from launch to capture, without clock latency, and hold
+is dropped between them because it means nothing between unrelated clocks.
+ECO 1 adds hclk to dac_clk to that list. The bound keeps the clear's round
+trip within the read-back figure of the interface (section "AHB-Lite
+target"). The two clocks' insertion delays cancel over the round trip, so
+with both crossings at 1 ns the flag reaches the hclk flops at most 8.1 ns
+after the write's OKAY (three dac_clk periods and the two crossings), well
+before the third hclk edge.
 
 One FIFO with one pair of pointers carries both antennas, so samples written
 in one frame always leave in the same bit times. With a FIFO for each
@@ -718,3 +748,60 @@ the north banks and the register file. Scaling the three-slot block's drop
 by the square of that margin puts the derivative's at 1.3 to 1.8% against
 the 2% limit, an estimate that sign-off's drop analysis replaces.
 
+ECO 1
+-----
+
+Release 1.2 clears ``STATUS.UNDERFLOW`` only with dac_rst_n, which also
+stops the converter interface, so software sees at most one underflow per
+converter reset. ECO 1 makes the flag W1C and shows the layout
+revision in bits 15:8 of ``ID`` (1 after the ECO). The behaviour and its
+timing are in the interface (sections "AHB-Lite target", "Resets" and
+"Layout revisions"). The lane figures of both released designs,
+``felgueiras`` and ``felgueiras4``, rest on the exact cells and wires of the
+east column (run record final-4), and a new run would place and route that
+column afresh. We therefore make the change on the routed databases of
+release 1.2.
+
+The RTL change is a patch that the build applies to a copy of the released
+sources. That copy is synthesized only as the reference for equivalence.
+The ECO stage reads the final database of each released design and adds
+the cells by script:
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - cells
+     - placed beside
+   * - hclk
+     - the toggle flop, the decode of a ``STATUS`` commit with bit 16 and
+       the toggle's next state
+     - the data phase flops of ``u_regs.u_host``, below the north pins
+   * - hclk
+     - two gates that set bit 8 of the read data for ``ID``
+     - the present driver of that bit
+   * - dac_clk
+     - the two synchronizer flops, the last-value flop, the clear's gate,
+       and the flag's new input, which lets an underflow win over a clear
+     - ``u_dac.underflow_q`` in the east column
+
+That is four scan flops and about twenty gates in each design. Each new
+cell starts at the place of the cell it serves and is legalized while every
+released cell stays locked, and the stage fails if any released cell has
+moved. The new flops take their clock from the leaf net of the flop they
+stand beside, so they hang on an existing leaf buffer of their own domain
+and the trees are not rebuilt. They join their domain's scan chain (the
+hclk chain, the dac_clk chain) just ahead of that flop, so the chains keep
+their ports and order, the falling-edge flops still lead the dac_clk chain,
+and no chain ends on a synchronizer's first stage. Only the nets whose pins
+changed are routed again. Fill is placed again around the new cells.
+
+The ECO has its own sign-off configuration with the release's limits and a
+frozen table that holds everything the chip may already depend on: the
+ports, their pins and pin order, the outline, and the place of every cell
+of the released database. The converter output stage, the lane trim and
+the forwarded clocks' wires stay exactly as released, and every lane
+of the lane report must stay within 0.1 ps of the released report at both
+corners and both edges. The released RTL, constraints and scripts are not
+changed, so the build still makes release 1.2 from them, and the ECO is a
+stage on top of it.
