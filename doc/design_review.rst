@@ -284,3 +284,120 @@ of the derivative, rows 23 to 26 from the floorplan review.
        and the plan sets the derivative's 79,186 placed cells against the
        estimate.
      - the derivative's sign-off (goals, size)
+
+ECO 1
+-----
+
+ECO 1 (plan, ECO 1) was reviewed from the interface and the plan as changed
+for it, the RTL patch and the ECO stage, with the ECO's development runs of
+both designs as evidence. Rows 27 to 35 are its findings in order. None of
+them changes the RTL. Row 31 changes the ECO stage, and the others change
+the documents to say what the design does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 27
+     - A ``STATUS`` write with bit 16 whose address phase is taken at the
+       second hclk edge after hresetn falls completes with OKAY at the
+       third, where the register file takes the reset, and still makes a
+       clear. The specification said that only a write completing before
+       the reset made one.
+     - minor
+     - Specification: a write that completes at or before the edge at which
+       the register file takes hresetn (the third after it falls, the
+       fourth when the synchronizer resolves late) makes its clear
+       (interface, Resets).
+     - the reference model's ``test_write_in_hclk_reset_makes_no_clear``,
+       which includes the write at that edge; bench run: pending
+   * - 28
+     - ``DAC_RESET`` rises one dac_clk cycle before the flag is cleared, so
+       on about half of the phase alignments the first read that shows
+       ``DAC_RESET`` = 1 still shows ``UNDERFLOW`` = 1. The stated delay to
+       the flag was one dac_clk cycle short.
+     - minor
+     - Specification: the flag falls three to four dac_clk cycles after
+       dac_rst_n falls, and the first read with ``DAC_RESET`` = 1 can still
+       show it set (interface, Resets).
+     - bench run: pending
+   * - 29
+     - An underflow flagged after the write's OKAY but before the dac_clk
+       edge at which the clear acts is cleared and lost. The specification
+       gave the outcome only for an underflow in the cycle of the clear or
+       the one after.
+     - minor
+     - Specification: the clear acts at one dac_clk edge, the third after
+       the OKAY in simulation and up to 7.1 ns after it in silicon, and an
+       underflow flagged at an earlier edge is cleared with it (interface,
+       AHB-Lite target and Requests that meet).
+     - the reference model's ``test_clear_meeting_underflow``, with
+       underflows two and one edges before the clear; bench run: pending
+   * - 30
+     - The plan said that an unknown toggle leaves the flag as it is. In the
+       netlist the clear is a gate input of the flag's next state, so the
+       flag becomes unknown after the first underflow, and a check written
+       as ``if (!bit) fail`` passes on it.
+     - minor
+     - Plan: the four-state behaviour of the RTL and of the netlist, and
+       that a check of ``STATUS`` bit 16 must count X as a failure (plan,
+       Clocks and resets).
+     - bench run: pending
+   * - 31
+     - The ECO's new gate took ``ahb_hwdata[16]`` from the port net beside
+       the port's input buffer, which changed the port's load in the timing
+       model and the abstract and moved the start of its path off the
+       buffer.
+     - minor
+     - Design: the ECO stage takes the output of the port's input buffer.
+     - the ECO's sign-off run (equivalence and the AHB port budgets)
+   * - 32
+     - The plan said that the new flops take the clock leaf of the flop
+       they stand beside. In ``felgueiras4`` the leaf of
+       ``u_dac.underflow_q`` also clocks launch flops, and the ECO stage put
+       the dac_clk flops on a sibling leaf.
+     - minor
+     - Plan: the dac_clk flops take the leaf of ``u_dac.underflow_q``, or
+       the nearest sibling leaf under the same buffer when that leaf clocks
+       a launch flop, and the hclk flop takes the leaf of
+       ``u_regs.u_host.data_active_q`` (plan, ECO 1).
+     - the ECO stage, which reports the leaf that it takes, and the ECO's
+       sign-off run (the clock trees held, with the four flops as their
+       only new sinks)
+   * - 33
+     - The specification said that a ``STATUS`` write just after core_rst_n
+       ends waits for the full copy. The hclk side sees the core link down
+       for at least three hclk cycles after the reset, so such a write
+       completes at once with OKAY and clears the flag at once.
+     - minor
+     - Specification: a write whose address phase comes while the link is
+       seen down completes at once and clears the flag, and a write once
+       the link is up is held until the copy is acknowledged (interface,
+       Resets).
+     - bench run: pending
+   * - 34
+     - The first transfer taken after hresetn rises was given as the one in
+       the third hclk cycle. It is the fourth when the synchronizer
+       resolves late, as the falling edge already allowed.
+     - minor
+     - Specification: the third hclk cycle, or the fourth when the
+       synchronizer resolves late (interface, Resets).
+     - bench run: pending, for the third cycle. The late case is not
+       simulated.
+   * - 35
+     - The Resets section said that both ends of every crossing stay in
+       reset until both domains are out of reset, which the clear of
+       ``UNDERFLOW`` does not. The register map gave ``STATUS`` a reset
+       value of 0, although ``UNDERFLOW`` can read 1 in the first read after
+       hresetn (already so in release 1.2).
+     - minor
+     - Specification: the Resets section names the clear as the exception,
+       and the reset value of ``STATUS`` is 0 except in bits 18:16
+       (interface, Register map and Resets).
+     - the reference model's ``test_access_in_first_cycle_after_resets``,
+       which reads the flag set after hresetn; bench run: pending

@@ -274,15 +274,17 @@ Accesses to core status and to the twiddle table are held with
 core. A ``STATUS`` write with bit 16 set makes one clear when its data
 phase completes. The clear adds no wait state, and the write is held only
 as a configuration write is, for the clears of core flags that it carries.
-In simulation the flag falls at the third dac_clk edge after the write's
-OKAY, 4.07 to 6.10 ns after it. It then passes two hclk flops on its way
-back, so a ``STATUS`` read whose data phase starts three or more hclk
-cycles after the write's OKAY reads ``UNDERFLOW`` low, unless another
-underflow came, and a read that starts two cycles after it still reads
-the flag set. In silicon each crossing may take up to 1 ns and a first
-synchronizer stage may resolve late, so the flag can reach the hclk flops
-just after the second hclk edge and the bound there is four hclk cycles.
-Software should wait four.
+In simulation the clear acts at the third dac_clk edge after the write's
+OKAY, 4.07 to 6.10 ns after it. The flag then passes two hclk flops on its
+way back, so a ``STATUS`` read whose data phase starts three or more hclk
+cycles after the write's OKAY reads ``UNDERFLOW`` low, and a read that
+starts two cycles after it still reads the flag set. This holds unless an
+underflow is flagged at or after the edge at which the clear acts. Note
+that an underflow flagged before that edge is cleared too, even when it
+came after the OKAY (see "Requests that meet"). In silicon each crossing
+may take up to 1 ns and a first synchronizer stage may resolve late, so
+the flag can reach the hclk flops just after the second hclk edge and the
+bound there is four hclk cycles. Software should wait four.
 
 Every clear is taken, also when ``STATUS`` writes follow each other in
 consecutive data phases, which is possible while the core link is down.
@@ -320,7 +322,7 @@ writes to them end with ERROR.
      - ``STATUS``
      - RO, W1C
      - hclk view of core and dac_clk flags
-     - 0
+     - 0, except bits 18:16 (see "Resets")
    * - 0x100 + 0x20 s
      - ``SLOT_CTRL``
      - RW
@@ -500,9 +502,14 @@ Requests that meet
      - both load; order between slots is free
    * - ``STATUS`` W1C and a new event in the same cycle
      - the flag stays set
-   * - ``UNDERFLOW`` clear and an underflow in the same dac_clk cycle
-     - the flag stays set. An underflow one cycle after the clear sets it
-       again, and the hclk view may never show it low
+   * - ``UNDERFLOW`` clear and an underflow near it
+     - the clear acts at one dac_clk edge, in simulation the third after
+       the write's OKAY and in silicon up to 7.1 ns after it (a 1 ns
+       crossing and three dac_clk periods). An underflow flagged at an
+       earlier edge is cleared with it, even one that came after the OKAY.
+       One flagged at that edge keeps the flag set. One flagged at the next
+       edge sets it again after one dac_clk cycle low, so the hclk view may
+       never show it low
    * - two ``STATUS`` writes clearing ``UNDERFLOW`` back to back
      - each makes a clear. With the core link up the second is held until
        the first is acknowledged, as for configuration writes
@@ -514,8 +521,9 @@ Resets
 
 Each domain has its own reset. Both ends of every crossing stay in reset until
 both of their domains are out of reset, each end learning the other's state
-through two flops. No port accepts a transfer while the logic behind it is in
-reset.
+through two flops. The one exception is the clear of ``UNDERFLOW``, which has
+no reset at either end (below). No port accepts a transfer while the logic
+behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -527,20 +535,22 @@ reset.
        ``FRAME_COUNT``; ``sc_ready`` is low; lanes and frame lanes go low
        while the forwarded clocks keep running; AHB accesses to core status
        and the twiddle table end with ERROR; configuration writes are taken
-       into the hclk registers. After it the hclk side requests a full copy
-       of the registers and holds configuration writes with
-       ``ahb_hreadyout`` low until that copy is acknowledged. The core then
-       runs from the registers as they stand, so an enabled slot opens a bank
-       and waits for a symbol. The twiddle RAM keeps its contents.
+       into the hclk registers. After it, once the hclk side sees the core
+       link up, it requests a full copy of the registers and holds
+       configuration writes with ``ahb_hreadyout`` low until that copy is
+       acknowledged. The core then runs from the registers as they stand,
+       so an enabled slot opens a bank and waits for a symbol. The twiddle
+       RAM keeps its contents.
    * - ``hresetn``
      - returns the hclk registers to their reset values and clears the
        core's sticky flags; the AHB port gives OKAY with no wait state
        while in reset, and in the two hclk cycles after hresetn rises that
-       its synchronizer takes, and acts on no transfer then. ``STATUS``
-       shows the core's sticky flags clear until the full copy below has
-       been taken. The core clears its flags and drop counts with that
-       copy, about 35 ns after hresetn rises, so a beat dropped in that time
-       may or may not be counted; the flag and the count always agree.
+       its synchronizer takes (three when it resolves late), and acts on no
+       transfer then. ``STATUS`` shows the core's sticky flags clear until
+       the full copy below has been taken. The core clears its flags and
+       drop counts with that copy, about 35 ns after hresetn rises, so a
+       beat dropped in that time may or may not be counted; the flag and
+       the count always agree.
        After it the hclk side requests a full copy. A slot that is running
        takes only ``ENABLE`` = 0 from that copy, finishes its period with
        the mode, window, scaling, gains, routing and frequency that it had,
@@ -558,11 +568,14 @@ A reset of one domain is seen by the others through two flops of their own,
 so the effects above follow the reset edge by two to three cycles of each
 other clock.
 
-The clear of ``UNDERFLOW`` has no reset at either end. A clear is made by
-each ``STATUS`` write with bit 16 set that completes before the register
-file is in reset, and it then reaches the flag whatever the hclk or core
-domain does. hresetn reaches the register file two to three hclk cycles
-after it falls.
+The clear of ``UNDERFLOW`` has no reset at either end, so a clear once made
+reaches the flag whatever the hclk or core domain does. The register file
+takes hresetn at the third hclk edge after it falls, or the fourth when the
+synchronizer resolves late. A ``STATUS`` write with bit 16 set that completes
+at or before that edge makes its clear. For example, in simulation a write
+whose address phase is taken at the second edge completes with OKAY at the
+third and makes a clear, although the synchronizer output is already high
+during its data phase. A write that completes after that edge makes none.
 
 .. list-table::
    :header-rows: 1
@@ -574,28 +587,37 @@ after it falls.
    * - ``core_rst_n``
      - takes effect as usual
      - completes at once with OKAY and clears the flag as usual
-     - a read shows ``UNDERFLOW`` as before the reset. A write clears it
-       and waits, like a configuration write, for the full copy once the
-       link is up
+     - a read shows ``UNDERFLOW`` as before the reset. The hclk side sees
+       the core link down for at least the first three hclk cycles after
+       core_rst_n rises. A write whose address phase comes in that time
+       completes at once with OKAY and clears the flag. A write that comes
+       once the link is up is held, like a configuration write, until the
+       full copy is acknowledged, and makes its clear when it completes
    * - ``hresetn``
      - takes effect as usual
-     - OKAY, no clear. A write held when the reset reaches the register
-       file makes no clear either
+     - OKAY, no clear, except for a write that completes at the edge at
+       which the register file takes the reset (above). A write that is
+       held at that edge makes no clear
      - the first transfer taken has its address phase in the third hclk
-       cycle after hresetn rises. A read then shows ``UNDERFLOW`` through
-       its synchronizer, which runs through the reset, so unlike the
-       core's flags it is not shown clear until the copy. A write clears
-       it as usual
+       cycle after hresetn rises, or the fourth when the synchronizer
+       resolves late. A read then shows ``UNDERFLOW`` through its
+       synchronizer, which runs through the reset, so unlike the core's
+       flags it is not shown clear until the copy. A write clears it as
+       usual
    * - ``dac_rst_n``
      - clears the flag if it arrives before the reset, else it has no
        effect
      - no effect. The clear is taken while the flag is held clear, or at
        the latest in the third dac_clk cycle after the domain leaves
        reset, before the serializer can have started
-     - a read shows ``UNDERFLOW`` clear once the start of the reset has
-       crossed, two to three dac_clk and then two to three hclk cycles
-       after dac_rst_n falls. ``DAC_RESET`` reads 1 until its end has
-       crossed the same way. A write has no effect, since the flag is clear
+     - ``DAC_RESET`` reads 1 from two to three dac_clk and then two to
+       three hclk cycles after dac_rst_n falls until the same time after it
+       rises. The flag itself falls one dac_clk cycle after the level that
+       ``DAC_RESET`` shows, three to four dac_clk cycles after dac_rst_n
+       falls, so the first read that shows ``DAC_RESET`` = 1 can still show
+       ``UNDERFLOW`` = 1. A read shows ``UNDERFLOW`` clear from two to
+       three hclk cycles after the flag falls. A write has no effect, since
+       the flag is clear
 
 Layout revisions
 ----------------

@@ -404,7 +404,13 @@ A toggle level lasts at least one hclk cycle (4 ns, 1.97 dac_clk periods),
 so the scheme needs the hclk period to exceed the dac_clk period by more
 than the first flop's setup and hold. At the specified rates the margin is
 1.97 ns. Because the toggle has no reset, a four-state simulation must give
-it a value. Left unknown, it stays so and no clear ever acts.
+it a value. Left unknown in the RTL, it stays so and no clear ever acts,
+because an unknown condition is not taken. In the netlist the clear is a
+gate input of the flag's next state instead, so once an underflow has set
+the flag, the first dac_clk cycle without one makes it unknown, and
+``STATUS`` bit 16 reads X. A check of that bit must count X as a failure,
+because a check written as ``if (!bit) fail`` does not take an unknown
+condition and passes.
 
 Every crossing direction between core_clk, hclk and dac_clk is bounded to
 one core_clk period from launch to capture, without clock latency, and hold
@@ -785,23 +791,35 @@ the cells by script:
        and the flag's new input, which lets an underflow win over a clear
      - ``u_dac.underflow_q`` in the east column
 
-That is four scan flops and about twenty gates in each design. Each new
-cell starts at the place of the cell it serves and is legalized while every
-released cell stays locked, and the stage fails if any released cell has
-moved. The new flops take their clock from the leaf net of the flop they
-stand beside, so they hang on an existing leaf buffer of their own domain
-and the trees are not rebuilt. They join their domain's scan chain (the
-hclk chain, the dac_clk chain) just ahead of that flop, so the chains keep
-their ports and order, the falling-edge flops still lead the dac_clk chain,
-and no chain ends on a synchronizer's first stage. Only the nets whose pins
-changed are routed again. Fill is placed again around the new cells.
+That is exactly 25 cells in each design, four scan flops and 21 gates. No
+released cell is moved or removed. Each new cell starts at the place of the
+cell it serves and is legalized while every released cell stays locked, and
+the stage fails if any released cell has moved.
+
+The new flops hang on existing leaf buffers of their own domain, so the
+trees are not rebuilt and the four flops are their only new sinks. The hclk
+flop takes the leaf net of ``u_regs.u_host.data_active_q``. The three
+dac_clk flops take the leaf of ``u_dac.underflow_q``, unless that leaf also
+clocks a launch flop of the converter output stage, whose clock wires must
+stay as released. They then take the nearest sibling leaf under the same
+buffer. This is the case in ``felgueiras4``, where the paths from the new
+flops into ``underflow_q`` therefore run between two leaves of one buffer.
+
+The flops join their domain's scan chain (the hclk chain, the dac_clk chain)
+just ahead of the flop they stand beside, so the chains keep their ports and
+order, the falling-edge flops still lead the dac_clk chain, and no chain
+ends on a synchronizer's first stage. Only the nets whose pins changed are
+routed again. Fill is placed again around the new cells.
 
 The ECO has its own sign-off configuration with the release's limits and a
 frozen table that holds everything the chip may already depend on: the
-ports, their pins and pin order, the outline, and the place of every cell
-of the released database. The converter output stage, the lane trim and
-the forwarded clocks' wires stay exactly as released, and every lane
-of the lane report must stay within 0.1 ps of the released report at both
-corners and both edges. The released RTL, constraints and scripts are not
-changed, so the build still makes release 1.2 from them, and the ECO is a
-stage on top of it.
+ports, their pins and pin order, the outline, the place of every cell of
+the released database, and the clock trees. Its own goals are 25 cells
+added, none removed or moved, and at most 100 nets routed again (the
+development run of ``felgueiras`` routed 77 again, as sign-off counts
+them). The converter output stage, the lane trim and the forwarded clocks'
+wires stay exactly as released, and every lane of the lane report must stay
+within 0.1 ps of the released report at both corners and both edges. In a
+development run the report matched the released one within 0.01 ps. The
+released RTL, constraints and scripts are not changed, so the build still
+makes release 1.2 from them, and the ECO is a stage on top of it.
