@@ -114,10 +114,14 @@ eco1_checks = CHECKS_DIR=$(ECO1_CHECKS_DIR) CHECK_LAYOUT=$(ECO1_DEF) SCAN_NETLIS
 	CHECK_SPEF_SS=$(ECO1_SIGNOFF_DIR)/parasitics/SS.spef CHECK_SPEF_FF=$(ECO1_SIGNOFF_DIR)/parasitics/FF.spef \
 	SDC_FUNC=$(ECO1_SDC_FUNC) SDC_SHIFT=$(ECO1_SDC_SHIFT) RTL_FILES="$(ECO1_RTL_FILES)"
 
+# ECO1_SIGNOFF_ARGS=--record writes the ECO run's figures to
+# runs/signoff.csv alone.
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 .PHONY: eco1-own-checks eco1-compare
 eco1-signoff: eco1 eco1-views
 	@status=0; \
-	signoff run $(ECO1_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(ECO1_CONFIG) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco1-compare || status=1; \
 	exit $$status
@@ -133,3 +137,13 @@ eco1-compare:
 .PHONY: eco1-bench
 eco1-bench: eco1-source
 	signoff run $(ECO1_CONFIG) --only lock,design,bench $(signoff_jobs)
+
+# Picture of the ECO's corner of the layout for the README
+ECO1_PICTURE ?= doc/images/$(DESIGN_TOP)_eco1.png
+ECO1_ADDED = ^(eco1_|$(subst .,\.,$(ECO1_PREFIX))(u_regs\.u_host\.underflow_clear_toggle|u_dac\.u_sync_clear\.|u_dac\.underflow_clear_seen))
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DEF)
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO1_DEF) --added '$(ECO1_ADDED)' --margin 10 --out $(ECO1_PICTURE) \
+		--lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
