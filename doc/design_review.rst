@@ -315,7 +315,8 @@ the documents to say what the design does.
        fourth when the synchronizer resolves late) makes its clear
        (interface, Resets).
      - the reference model's ``test_write_in_hclk_reset_makes_no_clear``,
-       which includes the write at that edge; bench run: pending
+       which includes the write at that edge; bench ``hclk_reset``, a clear
+       whose data phase completes at that edge
    * - 28
      - ``DAC_RESET`` rises one dac_clk cycle before the flag is cleared, so
        on about half of the phase alignments the first read that shows
@@ -325,7 +326,8 @@ the documents to say what the design does.
      - Specification: the flag falls three to four dac_clk cycles after
        dac_rst_n falls, and the first read with ``DAC_RESET`` = 1 can still
        show it set (interface, Resets).
-     - bench run: pending
+     - bench ``dac_reset``, ten ``STATUS`` reads across the fall of
+       dac_rst_n
    * - 29
      - An underflow flagged after the write's OKAY but before the dac_clk
        edge at which the clear acts is cleared and lost. The specification
@@ -337,7 +339,9 @@ the documents to say what the design does.
        underflow flagged at an earlier edge is cleared with it (interface,
        AHB-Lite target and Requests that meet).
      - the reference model's ``test_clear_meeting_underflow``, with
-       underflows two and one edges before the clear; bench run: pending
+       underflows two and one edges before the clear; bench ``dac_reset``,
+       clears placed one and two dac_clk edges after the last underflow of
+       a stop
    * - 30
      - The plan said that an unknown toggle leaves the flag as it is. In the
        netlist the clear is a gate input of the flag's next state, so the
@@ -347,7 +351,9 @@ the documents to say what the design does.
      - Plan: the four-state behaviour of the RTL and of the netlist, and
        that a check of ``STATUS`` bit 16 must count X as a failure (plan,
        Clocks and resets).
-     - bench run: pending
+     - every check of bit 16 in the bench counts an unknown value as a
+       fault (testbench notes, Layout revision 1). Those checks act only in
+       a four-state simulation, which sign-off does not run
    * - 31
      - The ECO's new gate took ``ahb_hwdata[16]`` from the port net beside
        the port's input buffer, which changed the port's load in the timing
@@ -379,7 +385,9 @@ the documents to say what the design does.
        seen down completes at once and clears the flag, and a write once
        the link is up is held until the copy is acknowledged (interface,
        Resets).
-     - bench run: pending
+     - bench ``core_reset``, two clears in consecutive data phases during a
+       core reset and one in the first hclk cycle after another, each
+       without a wait state
    * - 34
      - The first transfer taken after hresetn rises was given as the one in
        the third hclk cycle. It is the fourth when the synchronizer
@@ -387,8 +395,9 @@ the documents to say what the design does.
      - minor
      - Specification: the third hclk cycle, or the fourth when the
        synchronizer resolves late (interface, Resets).
-     - bench run: pending, for the third cycle. The late case is not
-       simulated.
+     - bench ``hclk_reset``: clears in the reset and in the first two
+       cycles after it are not taken, and one in the third is. The late
+       case is not simulated.
    * - 35
      - The Resets section said that both ends of every crossing stay in
        reset until both domains are out of reset, which the clear of
@@ -400,4 +409,6 @@ the documents to say what the design does.
        and the reset value of ``STATUS`` is 0 except in bits 18:16
        (interface, Register map and Resets).
      - the reference model's ``test_access_in_first_cycle_after_resets``,
-       which reads the flag set after hresetn; bench run: pending
+       which reads the flag set after hresetn; bench ``hclk_reset``, which
+       reads ``UNDERFLOW`` set after an hclk reset in mid-traffic while the
+       core's flags read clear

@@ -1075,3 +1075,69 @@ Scan shift works as in felgueiras, with the same eight chains from
 netlist without a mismatch. Sign-off's timing check met scan shift at SS,
 TT and FF, with at least 1.4 ns of setup slack and 3.8 ps of hold slack (at
 FF).
+
+ECO 1: layout revision 1
+------------------------
+
+Release 1.3 is release 1.2 of both blocks with ECO 1 made on their routed
+databases (:doc:`plan`, section "ECO 1"). For the chip, only two register
+fields change: ``STATUS.UNDERFLOW`` (bit 16) is W1C, and ``ID`` shows the
+layout revision, 1, in bits 15:8, so ``ID`` reads 0x4647_0103 for
+felgueiras and 0x4647_0104 for felgueiras4 (:doc:`interface`, sections
+"AHB-Lite target", "Resets" and "Layout revisions"). Software that never
+writes bit 16 of ``STATUS`` sees no other difference.
+
+Each block gains 25 cells: four scan flops (an hclk toggle in the register
+file, and a two-flop synchronizer and a last-value flop in dac_clk beside
+the underflow flag in the east column) and 21 gates. No released cell moved
+or was removed, and the clock trees keep their cells and places with the
+four flops as new sinks. The outline, the pins, the pin order and the
+abstract are unchanged: the ECO's LEF is that of release 1.2 byte for byte.
+The converter output stage, the lane trim and the forwarded clocks' wires
+are those of release 1.2, so the converter timing above stands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from release 1.2
+   * - abstract (LEF)
+     - none
+   * - GDS, netlist, parasitics
+     - written again from the ECO's layout
+   * - timing models
+     - written again. ``ahb_hrdata[8]`` now passes an OR gate, which adds
+       about 25 ps to its clock-to-output arc at SS (felgueiras: 369.8 to
+       394.8 ps at the smallest load)
+   * - functional constraints
+     - one bound more: hclk to dac_clk joins the crossing directions held
+       to 1 ns without clock latency, with hold dropped. The reference pins
+       of the port budgets may name other flops of the same clock
+   * - shift constraints
+     - only the reference pins
+
+Scan changes in both blocks. The hclk chain (chain 6) and the dac_clk
+chain (chain 7) each gain their domain's new flops, so their lengths and
+polarities differ from release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - felgueiras, release 1.2
+     - felgueiras, ECO 1
+     - felgueiras4, release 1.2
+     - felgueiras4, ECO 1
+   * - 6 (hclk)
+     - 392 flops, not inverting
+     - 393 flops, inverting
+     - 484 flops, not inverting
+     - 485 flops, inverting
+   * - 7 (dac_clk)
+     - 140 flops, 20 on the falling edge, not inverting
+     - 143 flops, 20 on the falling edge, inverting
+     - 140 flops, 20 on the falling edge, not inverting
+     - 143 flops, 20 on the falling edge, inverting
+
+The core_clk chains are unchanged. ``make eco1-own-checks`` shifts through
+every chain of the ECO's netlist.
