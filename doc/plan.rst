@@ -811,6 +811,14 @@ order, the falling-edge flops still lead the dac_clk chain, and no chain
 ends on a synchronizer's first stage. Only the nets whose pins changed are
 routed again. Fill is placed again around the new cells.
 
+The stage then times the paths it touched, into the four new flops, into
+``u_dac.underflow_q`` and out to ``ahb_hrdata[8]``, at both corners. Each
+has at least 0.68 ns of setup slack and 20 ps of hold slack in the
+development runs, so the stage repairs nothing and fails if any of them
+misses instead. The new cells stand in 250 MHz and 491.52 MHz logic, and
+the one fast path, the toggle into the synchronizer, is held to the 1 ns
+crossing bound.
+
 The ECO has its own sign-off configuration with the release's limits and a
 frozen table that holds everything the chip may already depend on: the
 ports, their pins and pin order, the outline, the place of every cell of
