@@ -233,3 +233,49 @@ the machine. Every step passed::
     early sign-off of the placed layout      passed        363
     floorplan and scan targets               passed          3
     wall time 775 s, 0 not passed, logs in build/ci
+
+With the ECO 1 benches
+----------------------
+
+ECO 1 added three steps: ``scripts/derive_eco1.py --check`` before the
+chains, and the bench on each design's patched copy (``make eco1-bench``,
+``make felgueiras4-eco1-bench``) behind the derivative's bench on the
+layout chain's threads.
+
+A first start on a fresh clone of ``c81ccc9``, run as above on 12 cores with
+``PATH`` cut to the system's folders, stopped at the model step::
+
+    /usr/bin/python3: No module named pytest
+
+The system's python3 refuses installs from the package index (its
+environment is marked as managed by Debian), and ``.ci/run`` dropped that
+error. Commit ``b69b266`` installs ``python3-numpy`` and ``python3-pytest``
+with the other Debian packages, and keeps the install from the package
+index for another python3 on ``PATH``.
+
+A fresh clone of ``b69b266`` then ran ``.ci/run`` with an empty ``HOME``, on
+12 of the 15 cores (layout chain 8 threads, bench chain 4 jobs), from
+14:12 to 14:31 UTC. Both designs' whole runs shared the machine, at a
+load average of 10 to 19. Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          0
+    ECO 1 configurations as generated        passed          0
+    model tests and vectors as generated     passed          6
+    bench, coverage and mutants              passed       1112
+    four-slot bench                          passed        151
+    felgueiras4 bench                        passed        122
+    ECO 1 bench on the patched copy          passed        128
+    felgueiras4 ECO 1 bench on the patched copy passed        112
+    layout through placement                 passed        130
+    equivalence of the placed netlist        passed         69
+    early sign-off of the placed layout      passed        395
+    floorplan and scan targets               passed          4
+    wall time 1125 s, 0 not passed, logs in build/ci
+
+The two chains took about the same time: 1112 s for the bench chain and
+1111 s for the layout chain with its four benches. The run took 18.8
+minutes, within the 20-minute aim, on a loaded machine with four jobs for
+the mutants. Alone on the machine the earlier runs took 13 minutes without
+the ECO benches; the two ECO benches add about four minutes to the layout
+chain, which was not measured on an idle machine.
