@@ -29,3 +29,18 @@ felgueiras4,setup_slack_ns,-0.009269
 felgueiras4,synth_cells,74673
 felgueiras4,timed_endpoints,95386
 felgueiras4,wire_length_um,552143
+felgueiras_eco1,bench_cycles_per_sample,4
+felgueiras_eco1,cell_area_um2,11724.4
+felgueiras_eco1,core_area_um2,53598.2
+felgueiras_eco1,die_area_um2,54611.8
+felgueiras_eco1,excepted_endpoints,928
+felgueiras_eco1,exceptions,13
+felgueiras_eco1,hold_slack_ns,-0.007644
+felgueiras_eco1,max_delays_ns,1
+felgueiras_eco1,multicycles,-1
+felgueiras_eco1,period_ns,1
+felgueiras_eco1,power_mw,87.0709
+felgueiras_eco1,setup_slack_ns,-0.010225
+felgueiras_eco1,synth_cells,59471
+felgueiras_eco1,timed_endpoints,75488
+felgueiras_eco1,wire_length_um,442625
