@@ -24,7 +24,10 @@ ECO1_SIGNOFF_DIR = build/signoff/$(DESIGN_TOP)_eco1
 ECO1_CHECKS_DIR = $(DESIGN_BUILD)/eco1/checks
 # The design's instance under its top, as the ECO names its registers
 ECO1_PREFIX = $(if $(filter felgueiras4,$(DESIGN)),u_felgueiras.,)
-ECO1_VARS = ECO1_PREFIX PLATFORM_DIR FILL_CELLS DETAILED_ROUTE_ITERATIONS
+# The crossing wire from the register file to the flag gets its own driver
+# beyond this length
+ECO1_FAR_CROSSING_UM ?= 50
+ECO1_VARS = ECO1_PREFIX PLATFORM_DIR FILL_CELLS DETAILED_ROUTE_ITERATIONS ECO1_FAR_CROSSING_UM
 
 .PHONY: eco1-source eco1-synth eco1 eco1-gds eco1-signoff
 
@@ -57,7 +60,7 @@ $(ECO1_SYNTH_NETLIST): $(ECO1_SYNTH_DIR)/inputs.sha
 # ECO stage on the released final database
 eco1_env = DESIGN_TOP=$(DESIGN_TOP) SDC_FUNC=$(ECO1_SDC_FUNC) SDC_SHIFT=$(ECO1_SDC_SHIFT) BACKEND_HOOKS=$(BACKEND_HOOKS) \
 	RUNS_TABLE=$(RUNS_TABLE) RUN_NAME=$$(sha256sum $(ECO1_DIR)/inputs.sha | cut -c1-10) STAGE_DIR=$(ECO1_DIR) \
-	RELEASED_DB=$(FINAL_DB) ECO1_PREFIX=$(ECO1_PREFIX) ECO1_NETLIST=$(ECO1_SYNTH_NETLIST)
+	RELEASED_DB=$(FINAL_DB) ECO1_PREFIX=$(ECO1_PREFIX) ECO1_NETLIST=$(ECO1_SYNTH_NETLIST) ECO1_FAR_CROSSING_UM=$(ECO1_FAR_CROSSING_UM)
 
 $(ECO1_DIR)/inputs.sha: $(FINAL_DB) $(ECO1_SYNTH_NETLIST) FORCE
 	$(call stamp,$(FINAL_DB) $(ECO1_SYNTH_NETLIST) $(ECO1_SDC_FUNC) $(ECO1_SDC_SHIFT) flow/eco1.tcl flow/extract.tcl \

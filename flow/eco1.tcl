@@ -221,7 +221,21 @@ foreach name {eco1_toggle eco1_stage1 eco1_stage2 eco1_stage1_n eco1_stage2_n ec
 }
 set clock [quiet_leaf $flag]
 set scan_enable [pin_net $flag SE]
-add_cell eco1_toggle INVx1_ASAP7_75t_R $flag [list A $toggle_n Y $eco1_toggle]
+# The toggle's wire to the synchronizer: where the flag lies far from the
+# register file's anchor (felgueiras4: 141 um), the new flop's QN cannot
+# drive it within the slew limit at SS (0.3223 ns against 0.32 ns on the
+# first felgueiras4 layout), so an INVx2 beside the toggle drives it and the
+# QN net stays local. Where the two are close (felgueiras: 43 um), the
+# inverter stays beside the synchronizer, as in the first layouts.
+lassign [$host_anchor getLocation] hx hy
+lassign [$flag getLocation] fx fy
+set crossing_um [expr {(abs($hx - $fx) + abs($hy - $fy)) / double($dbu)}]
+if {$crossing_um > $::env(ECO1_FAR_CROSSING_UM)} {
+    add_cell eco1_toggle INVx2_ASAP7_75t_R $host_anchor [list A $toggle_n Y $eco1_toggle]
+} else {
+    add_cell eco1_toggle INVx1_ASAP7_75t_R $flag [list A $toggle_n Y $eco1_toggle]
+}
+puts [format "eco1: register file to flag %.1f um" $crossing_um]
 set stage1 [add_cell $stage1_name SDFHx1_ASAP7_75t_R $flag [list D $eco1_toggle QN $eco1_stage1_n CLK $clock SE $scan_enable]]
 add_cell eco1_stage1 INVx1_ASAP7_75t_R $flag [list A $eco1_stage1_n Y $eco1_stage1]
 set stage2 [add_cell $stage2_name SDFHx1_ASAP7_75t_R $flag [list D $eco1_stage1 QN $eco1_stage2_n CLK $clock SE $scan_enable]]
