@@ -292,7 +292,8 @@ ECO 1 (plan, ECO 1) was reviewed from the interface and the plan as changed
 for it, the RTL patch and the ECO stage, with the ECO's development runs of
 both designs as evidence. Rows 27 to 35 are its findings in order. None of
 them changes the RTL. Row 31 changes the ECO stage, and the others change
-the documents to say what the design does.
+the documents to say what the design does. Row 36 came later, from
+sign-off of felgueiras4's ECO layout, and changes the ECO stage.
 
 .. list-table::
    :header-rows: 1
@@ -412,3 +413,16 @@ the documents to say what the design does.
        which reads the flag set after hresetn; bench ``hclk_reset``, which
        reads ``UNDERFLOW`` set after an hclk reset in mid-traffic while the
        core's flags read clear
+   * - 36
+     - Sign-off of felgueiras4's first ECO layout found the wire from the
+       new toggle's QN over the slew limit at SS (0.3223 ns against
+       0.32 ns on four pins): the flag lies 141 um from the register
+       file's anchor, and the inverter that feeds the synchronizer stood
+       beside the flag. Not a review finding; found by sign-off's
+       electrical check.
+     - major
+     - Design: beyond 50 um the ECO stage puts an INVx2 beside the toggle
+       to drive the crossing wire (plan, ECO 1). felgueiras, at 43 um,
+       keeps its layout.
+     - sign-off's electrical check on the changed felgueiras4 ECO layout
+       (run record felgueiras4 signoff-4); its whole run has not run yet

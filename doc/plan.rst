@@ -805,6 +805,15 @@ stay as released. They then take the nearest sibling leaf under the same
 buffer. This is the case in ``felgueiras4``, where the paths from the new
 flops into ``underflow_q`` therefore run between two leaves of one buffer.
 
+The toggle's wire to the synchronizer crosses from the register file to
+the east column. In ``felgueiras`` the two anchors lie 43 um apart, and the
+inverter that feeds the synchronizer stands beside it. In ``felgueiras4``
+they lie 141 um apart, and there the toggle's QN, an SDFHx1 output, drove
+the whole wire to 0.3223 ns of slew at SS against the 0.32 ns limit (run
+record felgueiras4 signoff-4). Beyond 50 um the inverter is therefore an
+INVx2 beside the toggle, so that the QN net stays local and the stronger
+cell drives the long wire.
+
 The flops join their domain's scan chain (the hclk chain, the dac_clk chain)
 just ahead of the flop they stand beside, so the chains keep their ports and
 order, the falling-edge flops still lead the dac_clk chain, and no chain
@@ -824,8 +833,8 @@ frozen table that holds everything the chip may already depend on: the
 ports, their pins and pin order, the outline, the place of every cell of
 the released database, and the clock trees. Its own goals are 25 cells
 added, none removed or moved, and at most 100 nets routed again (the
-development run of ``felgueiras`` routed 77 again, as sign-off counts
-them). The converter output stage, the lane trim and the forwarded clocks'
+development run of ``felgueiras`` routed 77 again and its whole run 76, as
+sign-off counts them). The converter output stage, the lane trim and the forwarded clocks'
 wires stay exactly as released, and every lane of the lane report must stay
 within 0.1 ps of the released report at both corners and both edges. In a
 development run the report matched the released one within 0.01 ps. The
