@@ -424,5 +424,6 @@ sign-off of felgueiras4's ECO layout, and changes the ECO stage.
      - Design: beyond 50 um the ECO stage puts an INVx2 beside the toggle
        to drive the crossing wire (plan, ECO 1). felgueiras, at 43 um,
        keeps its layout.
-     - sign-off's electrical check on the changed felgueiras4 ECO layout
-       (run record felgueiras4 signoff-4); its whole run has not run yet
+     - sign-off's electrical check on the changed felgueiras4 ECO layout,
+       which passed 13 of 13 items (run record felgueiras4 signoff-4); the
+       whole run from a clean checkout has not run yet

@@ -115,8 +115,16 @@ The same checkout, pulled to commit ``06b18ca`` (the changed stage), then
 ran ``make felgueiras4-eco1-signoff ECO1_SIGNOFF_ARGS="-j 8 --record"``
 from 18:22 UTC: the stage again, its GDS and views, and the ECO sign-off,
 own checks and comparison. The stage wrote the layout described above
-(``runs/felgueiras4/runs.csv`` row ``eco1-45128a47b6``). Its sign-off started at 18:27 UTC and had not
-ended when this record was written; no result of it is recorded here.
+(``runs/felgueiras4/runs.csv`` row ``eco1-45128a47b6``). Its sign-off started at 18:27 UTC. By 19:15
+these checks had ended, as printed::
+
+    PASS  lock, design, size, structure, bench, coverage, crossings, equiv, frozen,
+          grid, lvs, placement, electrical, parasitics, corners, power
+    PASS  electrical   13 of 13 items passed, 2634 s
+    OPEN  slack        32 of 36 items passed, 2661 s (the four felgueiras4_eco1 lane rows, at the released figures)
+
+so the changed layout is within the slew and capacitance limits. The rest
+of that run had not ended when this record was written.
 
 Not done: a whole sign-off of the changed ECO layout, its own checks and
 comparison, and its release run. Until they
