@@ -123,8 +123,14 @@ these checks had ended, as printed::
     PASS  electrical   13 of 13 items passed, 2634 s
     OPEN  slack        32 of 36 items passed, 2661 s (the four felgueiras4_eco1 lane rows, at the released figures)
 
-so the changed layout is within the slew and capacitance limits. The rest
-of that run had not ended when this record was written.
+so the changed layout is within the slew and capacitance limits. By 19:51
+these had passed too: ``rtl``, ``macros``, ``gatesim`` (24 of 24, within
+the tripled time-outs), ``ir``, ``exceptions``, ``constrained``, ``clocks``,
+``sdc`` and ``mutants`` (its one printed survivor, 28, is
+``dac_release_q``, one of release 1.2's two). ``routing``, ``drc``,
+``goals`` and ``record`` had not ended, nor had the own checks and the
+comparison after them, when this record was written, so that run has no
+verdict here.
 
 Not done: a whole sign-off of the changed ECO layout, its own checks and
 comparison, and its release run. Until they
