@@ -29,6 +29,21 @@ felgueiras4,setup_slack_ns,-0.009269
 felgueiras4,synth_cells,74673
 felgueiras4,timed_endpoints,95386
 felgueiras4,wire_length_um,552143
+felgueiras4_eco1,bench_cycles_per_sample,4
+felgueiras4_eco1,cell_area_um2,14596
+felgueiras4_eco1,core_area_um2,69460
+felgueiras4_eco1,die_area_um2,70613.2
+felgueiras4_eco1,excepted_endpoints,1102
+felgueiras4_eco1,exceptions,13
+felgueiras4_eco1,hold_slack_ns,-0.007634
+felgueiras4_eco1,max_delays_ns,1
+felgueiras4_eco1,multicycles,-1
+felgueiras4_eco1,period_ns,1
+felgueiras4_eco1,power_mw,111.245
+felgueiras4_eco1,setup_slack_ns,-0.009269
+felgueiras4_eco1,synth_cells,74455
+felgueiras4_eco1,timed_endpoints,95402
+felgueiras4_eco1,wire_length_um,553186
 felgueiras_eco1,bench_cycles_per_sample,4
 felgueiras_eco1,cell_area_um2,11724.4
 felgueiras_eco1,core_area_um2,53598.2

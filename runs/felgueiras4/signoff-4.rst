@@ -132,6 +132,7 @@ the tripled time-outs), ``ir``, ``exceptions``, ``constrained``, ``clocks``,
 comparison after them, when this record was written, so that run has no
 verdict here.
 
-Not done: a whole sign-off of the changed ECO layout, its own checks and
-comparison, and its release run. Until they
-run, felgueiras4's ECO 1 is open.
+Not done in this run: a whole sign-off of the changed ECO layout, its own
+checks and comparison, and its release run. They ran afterwards, from a
+clean checkout of ``70f6022`` (``runs/felgueiras4/signoff-5.rst``,
+``runs/release-1.3.rst``).
