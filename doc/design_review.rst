@@ -425,5 +425,7 @@ sign-off of felgueiras4's ECO layout, and changes the ECO stage.
        to drive the crossing wire (plan, ECO 1). felgueiras, at 43 um,
        keeps its layout.
      - sign-off's electrical check on the changed felgueiras4 ECO layout,
-       which passed 13 of 13 items (run record felgueiras4 signoff-4); the
-       whole run from a clean checkout has not run yet
+       which passed 13 of 13 items in the partial sign-off of run record
+       felgueiras4 signoff-4 and in the whole run from a clean checkout,
+       run record felgueiras4 signoff-5, whose ECO sign-off ended SIGNOFF
+       OPEN with only its listed lane rows

@@ -1142,10 +1142,11 @@ polarities differ from release 1.2:
 The core_clk chains are unchanged. ``make eco1-own-checks`` shifts through
 every chain of the ECO's netlist.
 
-felgueiras's ECO layout has passed its whole sign-off with only the lane
-rows open, which the chip can take as released. felgueiras4's has not: its
-first ECO layout was over the slew limit at SS on the wire from the
-register file's new toggle to the synchronizer, 141 um away, and the ECO
-now drives that wire from an INVx2 beside the toggle. Its cells, pins,
-abstract and scan chains are as above, but until its sign-off has run, the
-views of felgueiras4's ECO layout are not for hand-off.
+Both ECO layouts have passed their whole sign-off with only the lane rows
+open, which the chip can take as released. The inverter that drives the
+crossing wire from the register file's toggle to the synchronizer stands
+beside the flag in felgueiras, about 43 um from the toggle, and is an
+INVx2 beside the toggle in felgueiras4, whose flag lies 141 um away; the
+cell count is the same. felgueiras4's first ECO layout, with the inverter
+beside the flag, was over the slew limit at SS on that wire and is not
+the one handed off.

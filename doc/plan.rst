@@ -812,7 +812,8 @@ they lie 141 um apart, and there the toggle's QN, an SDFHx1 output, drove
 the whole wire to 0.3223 ns of slew at SS against the 0.32 ns limit (run
 record felgueiras4 signoff-4). Beyond 50 um the inverter is therefore an
 INVx2 beside the toggle, so that the QN net stays local and the stronger
-cell drives the long wire.
+cell drives the long wire; with it, no pin of felgueiras4's ECO layout is
+over the slew limit (run record felgueiras4 signoff-5).
 
 The flops join their domain's scan chain (the hclk chain, the dac_clk chain)
 just ahead of the flop they stand beside, so the chains keep their ports and
@@ -833,8 +834,8 @@ frozen table that holds everything the chip may already depend on: the
 ports, their pins and pin order, the outline, the place of every cell of
 the released database, and the clock trees. Its own goals are 25 cells
 added, none removed or moved, and at most 100 nets routed again (the
-development run of ``felgueiras`` routed 77 again and its whole run 76, as
-sign-off counts them). The converter output stage, the lane trim and the forwarded clocks'
+development run of ``felgueiras`` routed 77 again and its whole run 76,
+and the whole run of ``felgueiras4`` 71, as sign-off counts them). The converter output stage, the lane trim and the forwarded clocks'
 wires stay exactly as released, and every lane of the lane report must stay
 within 0.1 ps of the released report at both corners and both edges. In a
 development run the report matched the released one within 0.01 ps. The
