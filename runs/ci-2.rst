@@ -195,6 +195,10 @@ time that the service reports; its step times and its machine's core count
 are not on record, since the service keeps the output only of a run that
 failed.
 
+On the landing that ends with ``70f6022``, whose ``.ci/run`` is that of
+``b69b266`` with the two ECO benches, the service's run passed in 1,147 s
+(19.1 minutes), within the 20-minute aim by 53 s.
+
 On an idle machine
 ------------------
 
@@ -279,3 +283,31 @@ minutes, within the 20-minute aim, on a loaded machine with four jobs for
 the mutants. Alone on the machine the earlier runs took 13 minutes without
 the ECO benches; the two ECO benches add about four minutes to the layout
 chain, which was not measured on an idle machine.
+
+The ECO benches on an idle machine
+----------------------------------
+
+A fresh clone of ``70f6022`` ran ``.ci/run`` with an empty ``HOME`` on 12
+of the 15 cores (layout chain 8 threads, bench chain 4 jobs), from 23:57 to
+00:14 UTC (2026-12-21 to 22), with nothing else running on the machine.
+Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          1
+    ECO 1 configurations as generated        passed          0
+    model tests and vectors as generated     passed          5
+    bench, coverage and mutants              passed        994
+    four-slot bench                          passed        113
+    felgueiras4 bench                        passed        121
+    ECO 1 bench on the patched copy          passed        121
+    felgueiras4 ECO 1 bench on the patched copy passed        103
+    layout through placement                 passed        136
+    equivalence of the placed netlist        passed         57
+    early sign-off of the placed layout      passed        314
+    floorplan and scan targets               passed          3
+    wall time 1005 s, 0 not passed, logs in build/ci
+
+The bench chain, at four jobs, took 994 s and the layout chain with its
+four benches 968 s, so the two chains end within half a minute of each
+other and the run took 16.8 minutes, within the 20-minute aim. The two ECO
+benches add 224 s to the layout chain.
