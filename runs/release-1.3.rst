@@ -80,6 +80,16 @@ felgueiras's flag lies 43 um from the register file's anchor, under the
 run's verdict therefore stands for felgueiras's ECO layout as the stage now
 builds it.
 
+A clone of ``70f6022`` in an empty folder then ran ``make eco1-views``
+(every stage to the final database, the ECO stage, its GDS and views),
+from 00:14 to 00:33 UTC on 2026-12-22, alone on the machine. The stage
+found the flag 42.8 um from the register file's anchor. The final DEF,
+the ECO's DEF, netlist and GDS are byte for byte those of signoff-6's
+build (SHA-256 ``6641335f…``, ``0b72cd65…``, ``1afbbcbc…``, ``e675b725…``),
+and of the views' files only the parasitics differ, in their ``*DATE``
+line alone. No sign-off ran on that build, and no whole run of felgueiras
+has run at ``70f6022``.
+
 felgueiras4
 -----------
 
