@@ -6,8 +6,9 @@ databases of release 1.2 (plan, ECO 1). Both designs' whole runs from a
 clean checkout and the release runs of both ECO'd builds are recorded here.
 Both are released **not signed off**: each release run ended SIGNOFF FAIL
 on slack alone, its four failing items being its design's four
-``_eco1`` lane rows of ``signoff/pending``. The README names the release
-commit.
+``_eco1`` lane rows of ``signoff/pending``. The release is commit
+``9250576``, whose design inputs are those of ``70f6022``; it adds these
+records and those of the whole runs.
 
 What was run
 ------------
