@@ -311,3 +311,8 @@ The bench chain, at four jobs, took 994 s and the layout chain with its
 four benches 968 s, so the two chains end within half a minute of each
 other and the run took 16.8 minutes, within the 20-minute aim. The two ECO
 benches add 224 s to the layout chain.
+
+A fresh clone of ``8016814``, whose design inputs and ``.ci/run`` are those
+of ``70f6022``, ran the same way from 00:34 to 00:52 UTC, alone on the
+machine. Every step passed, in 1,070 s of wall time (17.8 minutes): the
+bench chain took 1,059 s and the layout chain 1,052 s.
