@@ -66,8 +66,9 @@ First review
        AHB no free cycle for about 2,048 cycles.
      - minor
      - Word positions p and p + 32 share their cached twiddles (a factor of
-       j apart), so reads stay at 0.125 a cycle and AHB waits at most eight
-       cycles.
+       j apart), so reads stay at 0.125 a cycle. A refill still takes eight
+       consecutive turns of its slot, so with four slots AHB waits up to 32
+       core cycles for a free RAM cycle, and with three slots at most three.
      - run ``twiddle_rate`` (AHB wait, three slots), and run ``four_slots``
        of the ``felgueiras4`` bench in sign-off: four NR transforms start
        together under AHB traffic, and every twiddle access must end within

@@ -176,11 +176,12 @@ symbol's bank opens again, so the source sends the next symbol with
 
 The block has frames of four core cycles, each of which gives one 245.76 Msps
 sample per antenna. A slot takes one new 30.72 Msps sample every eighth frame
-(a sample tick). ``FRAME_COUNT`` counts the frames since the core domain left
-reset, and the frame of the first sample tick of period 0 of slot s is kept
-in ``START_FRAME`` of that slot. The numerically controlled oscillator of a
-slot is at phase zero in that frame and advances by ``NCO_FREQ`` every frame
-after it.
+(a sample tick). The sample ticks are the frames whose ``FRAME_COUNT`` is a
+multiple of eight, the same for every slot. ``FRAME_COUNT`` counts the frames
+since the core domain left reset, and the frame of the first sample tick of
+period 0 of slot s is kept in ``START_FRAME`` of that slot. The numerically
+controlled oscillator of a slot is at phase zero in that frame and advances
+by ``NCO_FREQ`` every frame after it.
 
 The converter sends the frames in order, one sample per antenna per frame, so
 sample j at the converter pins after the serializer has started is frame j.
@@ -239,14 +240,16 @@ The lanes change with the forwarded clock (edge aligned), so a receiver
 samples them a quarter bit time after each forwarded-clock edge. Both antennas
 send the same frame in the same bit times, from one FIFO entry.
 
-After dac_rst_n, or after a core reset, the lanes and frame lanes are low
-until four frames are in the FIFO. The serializer then sends a sample every
-two dac_clk cycles. After a dac_clk reset the core side of the FIFO also
-waits until no frame has been written for 15 core cycles, so frames that were
-in flight when the reset came are dropped rather than sent late. If the FIFO is empty when a sample is due,
-an all-zero sample is sent (frame lane as usual) and ``STATUS.UNDERFLOW`` is
-set. The forwarded clocks run whenever the dac_clk domain is out of reset,
-and are low while it is in reset.
+A reset that reaches the serializer in the middle of a sample cuts it, and its
+remaining bit times are low. After dac_rst_n, or after a core reset, the lanes
+and frame lanes are low until four frames are in the FIFO. The serializer
+then sends a sample every two dac_clk cycles. After a dac_clk reset the core
+side of the FIFO also waits until no frame has been written for 15 core
+cycles, so frames that were in flight when the reset came are dropped rather
+than sent late. If the FIFO is empty when a sample is due, an all-zero
+sample is sent (frame lane as usual) and ``STATUS.UNDERFLOW`` is set. The
+forwarded clocks run whenever the dac_clk domain is out of reset, and are low
+while it is in reset.
 
 AHB-Lite target
 ---------------
@@ -262,18 +265,31 @@ Registers in the hclk domain are read with no wait state. Configuration
 writes take effect in the core domain by a request and acknowledge between
 the domains, three to four hclk cycles. A configuration write completes at
 once (OKAY) when no earlier request is waiting for its acknowledge, and is
-otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives. A
-``SLOT_CFG`` write always takes one wait state, because its mode check is made
-on the write data. A ``STATUS`` clear of a core flag reaches the core three
-to four hclk cycles after its OKAY, and the flag reads low two to three
-cycles later.
-Accesses to core status and to the twiddle table are held with
-``ahb_hreadyout`` low until the core answers.
+otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives.
+Every ``STATUS`` write is a request to the core, held and acknowledged as a
+configuration write is. A ``SLOT_CFG`` write always takes one wait state,
+because its mode check is made on the write data. Accesses to core status
+and to the twiddle table are held with ``ahb_hreadyout`` low until the core
+answers.
+
+The clears of core flags that a ``STATUS`` write carries pass two core_clk
+flops and the request flop and wait out the core's four settle cycles.
+``UNDERRUN`` is then cleared at once, and ``DROP`` and ``BAD_SLOT`` through
+a clear register. In simulation ``UNDERRUN`` is cleared at the eighth
+core_clk edge after the write's OKAY and ``DROP`` and ``BAD_SLOT`` at the
+ninth, 7 to 9 ns after it. A beat dropped at the pins up to the sixth
+core_clk edge after the OKAY is cleared with the flag, and one dropped from
+the seventh edge on is counted. ``DROP`` and ``BAD_SLOT`` pass one more core
+flop, and every flag two hclk flops, on the way back. So a ``STATUS`` read
+whose data phase starts four or more hclk cycles after the write's OKAY
+reads the cleared flags low, and a read whose data phase starts three cycles
+after it can still read them set. In silicon each crossing may take up to
+1 ns and each synchronizer may resolve a cycle late, which adds up to two
+hclk cycles. Software should wait six.
 
 ``STATUS.UNDERFLOW`` is cleared in the dac_clk domain and not through the
 core. A ``STATUS`` write with bit 16 set makes one clear when its data
-phase completes. The clear adds no wait state, and the write is held only
-as a configuration write is, for the clears of core flags that it carries.
+phase completes. The clear adds no wait state of its own.
 In simulation the clear acts at the third dac_clk edge after the write's
 OKAY, 4.07 to 6.10 ns after it. The flag then passes two hclk flops on its
 way back, so a ``STATUS`` read whose data phase starts three or more hclk
@@ -330,7 +346,9 @@ writes to them end with ERROR.
      - 0
    * - 0x104 + 0x20 s
      - ``SLOT_CFG``
-     - RW, only while the slot is disabled and idle
+     - RW, only while the slot is disabled and idle (``BUSY`` low as the
+       hclk domain sees it, from the second or third hclk edge after the
+       core's)
      - hclk, copied to core
      - 0x07FF_0008
    * - 0x108 + 0x20 s
@@ -361,6 +379,8 @@ writes to them end with ERROR.
 
 Fields
 ~~~~~~
+
+Bits not listed read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -438,7 +458,8 @@ Fields
    * - ``SLOT_STATUS``
      - 15:0
      - ``COUNT``
-     - period count n, wraps at 2^16
+     - period count n, wraps at 2^16. It keeps the last period's n through
+       the drain and in idle, and reads 0 from an enable until period 0
    * - ``SLOT_STATUS``
      - 16
      - ``BUSY``
@@ -450,7 +471,8 @@ Fields
    * - ``SLOT_STATUS``
      - 19:18, 21:20
      - ``BANK_A``, ``BANK_B``
-     - 0 free, 1 open or loading, 2 transforming or transformed, 3 playing
+     - 0 free, 1 open or loading, 2 transforming or transformed, 3 playing.
+       In an all-zero period no bank shows 3
    * - ``SLOT_STATUS``
      - 31:24
      - ``DROPS``
@@ -477,19 +499,27 @@ Requests that meet
    * - case
      - outcome
    * - AHB twiddle access while slots transform
-     - the RAM gives core cycle c to slot c mod 4; AHB takes cycles that
-       their owner leaves free and waits at most eight core cycles for one
+     - the RAM gives core cycle c to slot c mod 4, and AHB takes cycles that
+       their owner leaves free. A slot's twiddle refill takes eight
+       consecutive turns of the slot (32 core cycles), so with four slots
+       refilling together AHB waits up to 32 core cycles for a free cycle.
+       With three slots every fourth cycle is free and AHB waits at most
+       three. A read needs one free cycle and a write two (it reads the word,
+       then writes it back)
    * - AHB twiddle write while a slot transforms with that entry
      - the write is carried out; the transform may use either value
    * - two configuration writes back to back
      - the second is held with ``ahb_hreadyout`` low until the first is
-       acknowledged; both take effect in order
+       acknowledged, and the core copies both in order. At the pins a
+       ``GAIN`` or ``ROUTE`` change can still lead an earlier ``NCO_FREQ``
+       change by up to seven frames
    * - configuration write and the core's copy of the registers
      - the core copies all configuration registers on each request, at a
-       frame boundary for ``NCO_FREQ``, ``GAIN`` and ``ROUTE``, so a frame
-       never uses half of an update. ``NCO_FREQ`` applies from the next frame
-       that starts; ``GAIN`` and ``ROUTE`` are taken when a frame's first
-       rotator output reaches the crossbar, about seven frames later
+       frame boundary for ``NCO_FREQ``, ``GAIN`` and ``ROUTE``. ``NCO_FREQ``
+       applies from the next frame that starts. ``GAIN`` and ``ROUTE`` apply
+       from the next frame to reach the crossbar, which started about seven
+       frames before the first frame with the new ``NCO_FREQ``. A frame never
+       uses half of an update
    * - ``SLOT_CFG`` write while the slot is enabled or busy
      - ERROR, nothing changes
    * - ``SLOT_CTRL`` write with ``ENABLE`` = 0 while a symbol loads
@@ -514,7 +544,7 @@ Requests that meet
      - each makes a clear. With the core link up the second is held until
        the first is acknowledged, as for configuration writes
    * - twiddle access cut off by a core reset
-     - ERROR, and the RAM is unchanged
+     - ERROR, and the entry holds its old or its new value
 
 Resets
 ------
@@ -531,16 +561,16 @@ behind it is in reset.
    * - reset alone
      - what it does
    * - ``core_rst_n``
-     - empties the slots, interpolators and the FIFO and clears
-       ``FRAME_COUNT``; ``sc_ready`` is low; lanes and frame lanes go low
-       while the forwarded clocks keep running; AHB accesses to core status
-       and the twiddle table end with ERROR; configuration writes are taken
-       into the hclk registers. After it, once the hclk side sees the core
-       link up, it requests a full copy of the registers and holds
-       configuration writes with ``ahb_hreadyout`` low until that copy is
-       acknowledged. The core then runs from the registers as they stand,
-       so an enabled slot opens a bank and waits for a symbol. The twiddle
-       RAM keeps its contents.
+     - empties the slots, interpolators and the FIFO, clears ``FRAME_COUNT``,
+       the core's sticky flags (``DROP``, ``BAD_SLOT``, ``UNDERRUN``) and the
+       drop counts; ``sc_ready`` is low; lanes and frame lanes go low while the
+       forwarded clocks keep running; AHB accesses to core status and the
+       twiddle table end with ERROR; configuration writes are taken into the
+       hclk registers. After it, once the hclk side sees the core link up, it
+       requests a full copy of the registers and holds configuration writes
+       with ``ahb_hreadyout`` low until that copy is acknowledged. The core
+       then runs from the registers as they stand, so an enabled slot opens a
+       bank and waits for a symbol. The twiddle RAM keeps its contents.
    * - ``hresetn``
      - returns the hclk registers to their reset values and clears the
        core's sticky flags; the AHB port gives OKAY with no wait state
@@ -564,17 +594,65 @@ behind it is in reset.
        first sample sent afterwards is the frame that ``FRAME_COUNT`` names
        when the frames start again. ``STATUS.UNDERFLOW`` is cleared.
 
-A reset of one domain is seen by the others through two flops of their own,
-so the effects above follow the reset edge by two to three cycles of each
-other clock.
+The table gives the time from the falling edge at the pin to each effect
+seen at the ports, with the flops that the reset passes after its own two.
+A synchronizer that resolves late adds one cycle of its clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+     - from the pin edge
+     - path after the reset's two flops
+   * - ``core_rst_n``
+     - ``sc_ready`` low
+     - third core_clk edge
+     - ``sc_ready`` flop
+   * - ``core_rst_n``
+     - ``CORE_RESET`` reads 1, core status and twiddle accesses end with
+       ERROR, configuration writes complete at once
+     - second or third hclk edge
+     - core state flop, two hclk flops
+   * - ``core_rst_n``
+     - last sample starts
+     - 2 to 4.5 dac_clk cycles
+     - FIFO request flop, two dac_clk flops, launch hold flop
+   * - ``core_rst_n``
+     - lanes and frame lanes low
+     - 4 to 5.5 dac_clk cycles
+     - FIFO request flop, two dac_clk flops, launch hold flop
+   * - ``hresetn``
+     - register file in reset
+     - third hclk edge
+     - register flops
+   * - ``dac_rst_n``
+     - last sample starts
+     - 1 to 3 dac_clk cycles
+     - launch hold flop
+   * - ``dac_rst_n``
+     - lanes and frame lanes low
+     - fourth dac_clk edge
+     - launch hold flop
+   * - ``dac_rst_n``
+     - forwarded clocks low
+     - falling dac_clk edge after the third rising edge
+     - run flop, falling-edge launch flop
+   * - ``dac_rst_n``
+     - ``UNDERFLOW`` cleared
+     - third dac_clk edge
+     - flag flop
+   * - ``dac_rst_n``
+     - ``DAC_RESET`` reads 1
+     - second or third hclk edge
+     - two hclk flops
 
 The clear of ``UNDERFLOW`` has no reset at either end, so a clear once made
-reaches the flag whatever the hclk or core domain does. The register file
-takes hresetn at the third hclk edge after it falls, or the fourth when the
-synchronizer resolves late. A ``STATUS`` write with bit 16 set that completes
-at or before that edge makes its clear. For example, in simulation a write
-whose address phase is taken at the second edge completes with OKAY at the
-third and makes a clear, although the synchronizer output is already high
+reaches the flag whatever the hclk or core domain does. A ``STATUS`` write
+with bit 16 set that completes at or before the edge at which the register
+file takes hresetn (table above) makes its clear. For example, in simulation
+a write whose address phase is taken at the second edge completes with OKAY
+at the third and makes a clear, although the synchronizer output is already high
 during its data phase. A write that completes after that edge makes none.
 
 .. list-table::
@@ -610,13 +688,12 @@ during its data phase. A write that completes after that edge makes none.
      - no effect. The clear is taken while the flag is held clear, or at
        the latest in the third dac_clk cycle after the domain leaves
        reset, before the serializer can have started
-     - ``DAC_RESET`` reads 1 from two to three dac_clk and then two to
-       three hclk cycles after dac_rst_n falls until the same time after it
-       rises. The flag itself falls one dac_clk cycle after the level that
-       ``DAC_RESET`` shows, three to four dac_clk cycles after dac_rst_n
-       falls, so the first read that shows ``DAC_RESET`` = 1 can still show
-       ``UNDERFLOW`` = 1. A read shows ``UNDERFLOW`` clear from two to
-       three hclk cycles after the flag falls. A write has no effect, since
+     - ``DAC_RESET`` reads 1 from the edge given above until the same
+       time after dac_rst_n rises. The flag itself falls one dac_clk cycle
+       after the level that ``DAC_RESET`` shows, so the first read that
+       shows ``DAC_RESET`` = 1 can still show ``UNDERFLOW`` = 1. A read
+       shows ``UNDERFLOW`` clear from two to three hclk cycles after the
+       flag falls. A write has no effect, since
        the flag is clear
 
 Layout revisions

@@ -87,14 +87,22 @@ core cycles at least. A 1,024-point symbol takes 1,096 samples (1,112), or
 The IFFT needs (N/2) log2 N butterflies of four cycles each, because the one
 real multiplier makes the four products of each complex multiply. That is
 45,056 cycles for 2,048 points (63% of the shortest period) and 20,480 for
-1,024 points (57%), plus about 20 cycles a stage to drain the pipeline. The
-source therefore has the first 26,000 cycles of each 2,048-point period, and
-15,000 of each 1,024-point period, to deliver the next symbol of the slot.
+1,024 points (57%). The engine takes 45,425 cycles from start to done for
+2,048 points and 20,817 for 1,024 points.
 
-The engine takes 45,425 cycles from start to done for 2,048 points and 20,817
-for 1,024 points. It reads the bank again for each pair of lanes rather than
-holding both operand words, so a word pair costs 16 reads and 2 writes in its
-32 cycles. That saves about 1,000 cells a slot of operand buffering, at about
+A period's symbol is chosen when the last sample of the period before is
+taken, one sample (33 cycles) before the period starts, and its transform must
+be done by then. The last beat of a symbol starts the engine about six cycles
+after it is taken at the pins. So the last beat of the next symbol must come
+within the first 71,354 - 45,425 - 6 - 33 = 25,890 cycles of a 2,048-point
+period, and within 35,677 - 20,817 - 6 - 33 = 14,821 cycles of a 1,024-point
+period. We give the source the first 25,800 and 14,700 cycles, which leaves
+about 100 cycles for the frame sequencer, whose frames can start a few cycles
+late.
+
+The engine reads the bank again for each pair of lanes rather than holding
+both operand words, so a word pair costs 16 reads and 2 writes in its 32
+cycles. That saves about 1,000 cells a slot of operand buffering, at about
 eight times the read activity of the transforming bank. Its twiddle reads
 never exceed eight in any 64 cycles.
 
