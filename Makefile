@@ -73,12 +73,13 @@ include flow/backend.mk
 include flow/checks.mk
 include tb/bench.mk
 include eco/eco1.mk
+include eco/eco2.mk
 
 # Every stage from a clean checkout to the hand-off views, then the sign-off
 # and the project's own checks of the targets that it does not measure, on
 # the parasitics that the sign-off run extracted; then the same for the
 # layout after ECO 1 (eco/eco1.mk), with its comparison against the released
-# one
+# one, and for the layout after ECO 2 (eco/eco2.mk) against ECO 1's
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
 # the record check compares later runs with, after a change that moves them.
 SIGNOFF_DIR = build/signoff/$(DESIGN_TOP)
@@ -91,4 +92,5 @@ signoff: final views
 	$(MAKE) --no-print-directory own-checks CHECK_SPEF_SS=$(SIGNOFF_DIR)/parasitics/SS.spef \
 		CHECK_SPEF_FF=$(SIGNOFF_DIR)/parasitics/FF.spef || status=1; \
 	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status

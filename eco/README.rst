@@ -3,9 +3,9 @@ ECOs
 
 An ECO changes a released layout in place. The released sources and flow
 scripts stay as they are, so that ``make final`` still builds the released
-layout exactly, and the ECO is a stage on top of the released final database.
-Its RTL, bench and constraint changes are patches here, which the build
-applies to a copy of the sources.
+layout exactly, and each ECO is a stage on top of the final database of the
+layout before it. Its RTL, bench and constraint changes are patches here,
+which the build applies to a copy of the sources.
 
 ECO 1
 -----
@@ -64,6 +64,42 @@ crossing, and hold the released layout as the start of ``[frozen]``.
        comparison with the released layout (held wires, lane report within
        0.1 ps)
 
-``make signoff`` runs the released sign-off and then ``eco1-signoff``. Each
-target takes ``DESIGN=felgueiras4``, or the ``felgueiras4-`` prefix, for the
-derivative.
+ECO 2
+-----
+
+ECO 2 keeps the FIFO entries unchanged through a core reset, so that the
+serializer never sends a frame out of order while it still reads the FIFO,
+and shows layout revision 2 in ``ID``. It is made on the database of ECO 1
+(interface, sections "Resets" and "Layout revisions", and plan, section
+"ECO 2").
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eco2-rtl.patch``
+     - the entry enables without the core reset, and revision 2
+   * - ``eco2-tb.patch``
+     - core resets during playout at the start of the ``core_reset`` run,
+       and the new revision
+   * - ``eco2.mk``
+     - the patched copy (ECO 1's patches, then ECO 2's), its synthesis, the
+       ECO stage, views, sign-off and the comparison with ECO 1's layout
+   * - ``../flow/eco2.tcl``
+     - the ECO stage on ECO 1's final database
+
+The stage ties the core reset input of each entry's enable gate (an AO21,
+whose B input the reset drives) to a tie cell beside it, and moves the ID
+select from ECO 1's OR on ``ahb_hrdata[8]`` to a new OR on bit 9. The
+configurations ``signoff/felgueiras_eco2.toml`` and
+``signoff/felgueiras4_eco2.toml`` are generated from ECO 1's by
+``scripts/derive_eco2.py``, with ECO 1's layout as the start of
+``[frozen]``. The targets are those of ECO 1 with ``eco2`` in place of
+``eco1``. ``make eco2-compare`` holds the converter output stage's wires
+to ECO 1's and compares the own lane check of the two layouts, each on its
+own extraction.
+
+``make signoff`` runs the released sign-off, then ``eco1-signoff`` and
+``eco2-signoff``. Each target takes ``DESIGN=felgueiras4``, or the
+``felgueiras4-`` prefix, for the derivative.

@@ -83,13 +83,16 @@ def wires(args):
         else:
             counts["signal"] += 1
     for name in released:
-        if name not in changed:
+        if name not in changed and name not in args.removed:
             faults.append(f"net {name} is gone")
+    for name in args.removed:
+        if name in changed or name not in released:
+            faults.append(f"net {name} was to be removed")
     rows = [["held nets", str(len(held_nets)), str(counts["held"])],
             ["clock nets", str(sum(1 for n in released.values() if n[2] == "CLOCK")), str(counts["clock"])],
             ["other nets", str(sum(1 for n in released.values() if n[2] not in ("CLOCK",))), str(counts["signal"])],
             ["new nets", "-", str(counts["new"])]]
-    print(simple_table(["nets", "released", "drawn again or added"], rows))
+    print(simple_table(["nets", "before", "drawn again or added"], rows))
     for line in clock_lines:
         print(line)
     for fault in faults[:20]:
@@ -144,6 +147,7 @@ def main():
     wire_parser = commands.add_parser("wires")
     wire_parser.add_argument("released")
     wire_parser.add_argument("eco")
+    wire_parser.add_argument("--removed", nargs="*", default=[], help="nets that the ECO removes")
     lane_parser = commands.add_parser("lanes")
     lane_parser.add_argument("released", help="folder of the released layout's lanes_SS.tsv and lanes_FF.tsv")
     lane_parser.add_argument("eco")
