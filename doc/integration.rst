@@ -1150,3 +1150,35 @@ INVx2 beside the toggle in felgueiras4, whose flag lies 141 um away; the
 cell count is the same. felgueiras4's first ECO layout, with the inverter
 beside the flag, was over the slew limit at SS on that wire and is not
 the one handed off.
+
+ECO 2: layout revision 2
+------------------------
+
+Layout revision 2 is revision 1 of both blocks with ECO 2 made on its
+database (:doc:`plan`, section "ECO 2"). In revisions 0 and 1 a core reset
+during playout could send the converter one sample of a later frame
+before the lanes went low. In revision 2 the samples after a core reset are
+the next frames in order, the last possibly cut (:doc:`interface`, sections
+"Converter interface" and "Layout revisions"). ``ID`` reads 0x4647_0203 for
+felgueiras and 0x4647_0204 for felgueiras4. Nothing else changes at the
+ports.
+
+Each block gains 16 tie cells beside the FIFO entries' enable gates and an
+OR gate on ``ahb_hrdata[9]``, and loses ECO 1's OR gate on
+``ahb_hrdata[8]``. No flop is added, so the scan chains and the clock trees
+are those of revision 1, and no other cell moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - change from revision 1
+   * - abstract (LEF)
+     - none
+   * - GDS, netlist, parasitics
+     - written again from the ECO's layout
+   * - timing models
+     - written again. The OR gate moves from the clock-to-output arc of
+       ``ahb_hrdata[8]`` to that of ``ahb_hrdata[9]``
+   * - constraints
+     - none

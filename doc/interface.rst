@@ -238,7 +238,10 @@ sample ``{Q[15:0], I[15:0]}`` takes four bit times:
 
 The lanes change with the forwarded clock (edge aligned), so a receiver
 samples them a quarter bit time after each forwarded-clock edge. Both antennas
-send the same frame in the same bit times, from one FIFO entry.
+send the same frame in the same bit times, from one FIFO entry. Samples
+leave in frame order. After a core reset the serializer may still send the
+next frames in order, the last of them possibly cut, and then the lanes go
+low. It never sends a frame out of order.
 
 A reset that reaches the serializer in the middle of a sample cuts it, and its
 remaining bit times are low. After dac_rst_n, or after a core reset, the lanes
@@ -328,7 +331,7 @@ writes to them end with ERROR.
      - ``ID``
      - RO
      - hclk
-     - 0x4647_0100 + number of slots
+     - 0x4647_0200 + number of slots
    * - 0x004
      - ``FRAME_COUNT``
      - RO
@@ -396,7 +399,7 @@ Bits not listed read as 0, and writes to them are ignored.
    * - ``ID``
      - 15:8
      - ``REVISION``
-     - layout revision, 1 (see "Layout revisions")
+     - layout revision, 2 (see "Layout revisions")
    * - ``ID``
      - 31:16
      - ``DESIGN``
@@ -699,9 +702,11 @@ during its data phase. A write that completes after that edge makes none.
 Layout revisions
 ----------------
 
-``ID.REVISION`` names the layout. Revision 0 is release 1.2, and revision 1
-is release 1.2 with ECO 1 made on its routed database. The two differ only
-in ``UNDERFLOW`` and in the ``ID`` value.
+``ID.REVISION`` names the layout. Revision 0 is release 1.2, revision 1 is
+release 1.2 with ECO 1 made on its routed database, and revision 2 is
+revision 1 with ECO 2 made on its database. They differ only in
+``UNDERFLOW``, in the samples sent after a core reset and in the ``ID``
+value.
 
 .. list-table::
    :header-rows: 1
@@ -709,9 +714,17 @@ in ``UNDERFLOW`` and in the ``ID`` value.
    * - revision
      - ``ID`` (3 slots, 4 slots)
      - ``STATUS.UNDERFLOW``
+     - samples after a core reset
    * - 0
      - 0x4647_0003, 0x4647_0004
      - RO. A write of bit 16 is ignored and only dac_rst_n clears the flag
+     - the FIFO entries load the crossbar's last word in the reset, so a
+       sample of a later frame can follow the last ones in order
    * - 1
      - 0x4647_0103, 0x4647_0104
      - W1C as described above, and dac_rst_n clears it too
+     - as revision 0
+   * - 2
+     - 0x4647_0203, 0x4647_0204
+     - as revision 1
+     - in frame order, as described in "Converter interface"

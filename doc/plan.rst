@@ -849,3 +849,44 @@ within 0.1 ps of the released report at both corners and both edges. In a
 development run the report matched the released one within 0.01 ps. The
 released RTL, constraints and scripts are not changed, so the build still
 makes release 1.2 from them, and the ECO is a stage on top of it.
+
+ECO 2
+-----
+
+In layout revisions 0 and 1 the synchronized core reset opens the clock
+gate of every FIFO entry, so in a core reset each entry loads the crossbar's
+last word at every core_clk edge. The dac_clk side keeps reading behind its
+pointers until it sees the reset's request two to three dac_clk cycles
+later, and so can send a sample of a frame written in the reset instead of
+the next one in order. ECO 2 takes the reset out of the entry enables, so an
+entry changes only when it is written. The FIFO entries' crossing then holds
+as its waiver states, and a core reset sends the next frames in order, or a
+cut sample, before the lanes go low (interface, sections "Resets" and
+"Converter interface"). ``ID`` shows revision 2. The other storage that
+another domain reads behind a handshake is the register file's held words
+and the core's answer. The held words are read only after the core's settle
+cycles, so an hclk reset in that time drops the request, and the answer
+register has no reset, so neither needs a change.
+
+ECO 2 is made on ECO 1's database of each design, for the reason given for
+ECO 1. In both designs synthesis built each entry's enable as an AO21 whose
+B input is the core reset, with the write decode on A1 and A2. The stage
+traces the reset from the synchronizer's second stage through its buffers
+and inverter pairs, checks that each of the 16 enables is such an AO21 with
+the reset on B, and moves B to a TIELOx1 beside the gate. For revision 2 it
+removes ECO 1's OR on ``ahb_hrdata[8]``, so that bit is driven as released,
+and drives bit 9 through a new OR2 with ECO 1's ID select. That is 17 cells
+added and one removed in each design, and no flop.
+
+The stage then times the paths it touched at both corners, into the 16
+entry gates' enables and out to ``ahb_hrdata[8]`` and ``[9]``, and fails if
+any slack is negative. In the development runs each had at least 0.44 ns of
+setup slack and 0.1 ns of hold slack.
+
+The sign-off configuration takes ECO 1's with ECO 2's copy, netlist and
+layout, and a frozen table that starts from ECO 1's layout and lists
+``eco1_read_8`` as the one cell that goes. Its goals are at most 20 cells
+added, one removed, none moved and 100 nets routed again (22 in the
+development run of each design, as sign-off counts them). The converter output stage's wires must
+stay exactly as in ECO 1, and the own lane check of the two layouts, each
+on its own extraction, must agree within 0.1 ps.
