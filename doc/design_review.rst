@@ -430,3 +430,20 @@ sign-off of felgueiras4's ECO layout, and changes the ECO stage.
        felgueiras4 signoff-4 and in the whole run from a clean checkout,
        run record felgueiras4 signoff-5, whose ECO sign-off ended SIGNOFF
        OPEN with only its listed lane rows
+   * - 37
+     - A core reset during playout sent the converter one sample of a frame
+       four or five ahead of the one due, just before the lanes went low, in
+       both designs at every reset tried. The core reset opened every FIFO
+       entry's clock gate, so the entries took the crossbar's last word while
+       the serializer still read them behind a write pointer that had not
+       moved. This also made the FIFO entries' crossing waiver untrue during
+       a core reset. Not a review finding; found in simulation after
+       release 1.3.
+     - major
+     - Design: ECO 2 takes the core reset out of the entry enables and
+       shows layout revision 2 (plan, ECO 2; interface, Converter interface
+       and Layout revisions).
+     - bench ``core_reset`` on ECO 2's patched copy, whose first part takes
+       twelve core resets during playout and checks every sample after each
+       one for frame order; it fails at all twelve on the ECO 1 RTL and
+       passes on ECO 2's, in both designs
