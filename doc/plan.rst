@@ -880,7 +880,7 @@ added and one removed in each design, and no flop.
 
 The stage then times the paths it touched at both corners, into the 16
 entry gates' enables and out to ``ahb_hrdata[8]`` and ``[9]``, and fails if
-any slack is negative. In the development runs each had at least 0.44 ns of
+any slack is negative. In the development runs each had at least 0.42 ns of
 setup slack and 0.1 ns of hold slack.
 
 The sign-off configuration takes ECO 1's with ECO 2's copy, netlist and
