@@ -1174,11 +1174,15 @@ are those of revision 1, and no other cell moved.
    * - view
      - change from revision 1
    * - abstract (LEF)
-     - none
+     - none, in both blocks byte for byte
    * - GDS, netlist, parasitics
      - written again from the ECO's layout
    * - timing models
-     - written again. The OR gate moves from the clock-to-output arc of
-       ``ahb_hrdata[8]`` to that of ``ahb_hrdata[9]``
-   * - constraints
-     - none
+     - written again. The OR gate moves from ``ahb_hrdata[8]`` to
+       ``ahb_hrdata[9]``. In felgueiras at SS and the smallest load, bit 8's
+       clock-to-output arc falls from 394.8 to 367.3 ps (rising) and bit 9's
+       falling arc grows from 341.1 to 356.3 ps
+   * - constraints (SDC views)
+     - none in felgueiras, whose views are those of revision 1 byte for
+       byte. In felgueiras4 the functional view names another hclk flop as
+       the reference pin of the AHB port budgets, with the same values
