@@ -23,7 +23,7 @@
  
  Some runs play fewer periods than their scenario holds, to keep them short:
  ``lte_single`` stops after two periods (the drain is then not compared, only
-@@ -851,6 +854,64 @@
+@@ -851,6 +854,76 @@
       - 118
       - 1.2
  
@@ -81,7 +81,19 @@
 +     - passes, the same
 +
 +The part simulates 358 us and took 2.3 to 4.9 s in Verilator on the shared
-+machine as a run of its own, and the whole ``core_reset`` run 4 to 6 s. The four-state simulator gives the same results. With revision 2
++machine as a run of its own, and the whole ``core_reset`` run 4 to 6 s.
++
++With the part in front, the rest of ``core_reset`` meets its resets at
++other points, and felgueiras4's mutant 11 (``link_ok`` held at 1 in the
++hclk end's outstanding term), which the run had caught on the ECO 1 copy,
++survived the first whole run of ECO 2. After a core reset it holds a
++write while req has returned to 0 and the hclk end still sees ack at 1,
++which happens only when the reset finds both at 1. The UNDERFLOW clear in the first cycle
++after a core reset is therefore made after two core resets, one request
++apart, and must complete at once after each. The mutant then fails
++``core_reset`` ("clear in the first cycle after a second core reset took 1
++wait states") in felgueiras4's build, and the unmutated RTL passes in both
++designs. The four-state simulator gives the same results. With revision 2
 +RTL no reset left a sample cut short, so the check of a cut sample was not
 +exercised.
 +
@@ -113,7 +125,26 @@
    // Number of the first dac_clk rising edge after time t. An edge still to
    // come is predicted at the present period.
    function automatic longint rise_after(realtime t);
-@@ -2143,6 +2148,140 @@
+@@ -1573,6 +1578,18 @@
+                      ahb.seq_waits[0]));
+     clear_checks("clear in the first cycle after core reset", 0, 1);
+     core_reset_end();
++
++    // The same once more, one request later, so that the two resets find req
++    // and ack at both levels. The clear must complete at once after each.
++    underflow_stop(0);
++    core_reset_begin();
++    clear_entries(0, 1);
++    release_reset(0, 5, SPARE, 0, -1, 0, 0);
++    if (ahb.seq_waits[0] != 0)
++      fail($sformatf("clear in the first cycle after a second core reset took %0d wait states",
++                     ahb.seq_waits[0]));
++    clear_checks("clear in the first cycle after a second core reset", 0, 1);
++    core_reset_end();
+   endtask
+ 
+   // UNDERFLOW around hclk resets alone, after slot 0's life. The clear has no
+@@ -2143,6 +2160,140 @@
      underflow_core_resets();
    endtask
  
@@ -254,7 +285,7 @@
    task automatic run_hclk_reset();
      logic [31:0] value;
      logic [31:0] gain_first;
-@@ -2756,7 +2895,10 @@
+@@ -2756,7 +2907,10 @@
        "mode_change": run_mode_change();
        "disable": run_disable();
        "ahb_b2b": run_ahb_b2b();

@@ -59,3 +59,33 @@ felgueiras_eco1,setup_slack_ns,-0.010225
 felgueiras_eco1,synth_cells,59471
 felgueiras_eco1,timed_endpoints,75488
 felgueiras_eco1,wire_length_um,442625
+felgueiras_eco2,bench_cycles_per_sample,4
+felgueiras_eco2,cell_area_um2,11725.1
+felgueiras_eco2,core_area_um2,53598.2
+felgueiras_eco2,die_area_um2,54611.8
+felgueiras_eco2,excepted_endpoints,928
+felgueiras_eco2,exceptions,13
+felgueiras_eco2,hold_slack_ns,-0.007644
+felgueiras_eco2,max_delays_ns,1
+felgueiras_eco2,multicycles,-1
+felgueiras_eco2,period_ns,1
+felgueiras_eco2,power_mw,87.0795
+felgueiras_eco2,setup_slack_ns,-0.010225
+felgueiras_eco2,synth_cells,59567
+felgueiras_eco2,timed_endpoints,75488
+felgueiras_eco2,wire_length_um,442634
+felgueiras4_eco2,bench_cycles_per_sample,4
+felgueiras4_eco2,cell_area_um2,14596.7
+felgueiras4_eco2,core_area_um2,69460
+felgueiras4_eco2,die_area_um2,70613.2
+felgueiras4_eco2,excepted_endpoints,1102
+felgueiras4_eco2,exceptions,13
+felgueiras4_eco2,hold_slack_ns,-0.007634
+felgueiras4_eco2,max_delays_ns,1
+felgueiras4_eco2,multicycles,-1
+felgueiras4_eco2,period_ns,1
+felgueiras4_eco2,power_mw,111.237
+felgueiras4_eco2,setup_slack_ns,-0.009269
+felgueiras4_eco2,synth_cells,74482
+felgueiras4_eco2,timed_endpoints,95402
+felgueiras4_eco2,wire_length_um,553186
