@@ -22,3 +22,5 @@ signoff-4-eco1,signoff,81974,37884,54.5,,,,,,the same run on the first ECO 1 lay
 signoff-5,signoff,81949,37880,54.5,6.9,0.0,6.8,0,0,make felgueiras4-signoff of 70f6022 from a clean checkout: final DEF byte-identical to release 1.2; SIGNOFF OPEN with 28 checks passed; open only the four lane rows; record 17 of 17; own checks passed
 signoff-5-eco1,signoff,81974,37884,54.5,6.9,0.0,6.8,0,0,the same run on the ECO 1 layout of the changed stage (eco1-45128a47b6) with --record: SIGNOFF OPEN with 28 checks passed; open only the four felgueiras4_eco1 lane rows at the released figures; electrical 13 of 13; frozen 25/0/0 cells and 71 nets rerouted; mutants 29 of 30 and 20 of 20; gatesim 24 of 24; own checks and the layout comparison passed
 release-1.3,signoff,81974,37884,54.5,6.9,0.0,6.8,0,0,signoff run signoff/felgueiras4_eco1.toml --release on the signoff-5 ECO build: SIGNOFF FAIL on slack alone; its four failing items are the four felgueiras4_eco1 pending lane rows; 29 checks passed and record matched signoff-5-eco1
+eco2-e7b6002f3a,eco2,81990,37885,54.5,0.1,0.0,5.3,,0,ECO 2: 17 cells added  1 removed  21 nets drawn again  setup 0.1 to 0.1 ps  hold 5.3 to 5.3 ps; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
+signoff-6,signoff,81990,37885,54.5,6.9,0.0,6.8,0,0,make felgueiras4-eco2-signoff of daeec2c from a clean checkout with --record: ECO 2 layout SIGNOFF OPEN with 28 checks passed; open only the four felgueiras4_eco2 lane rows; frozen 17/1/0 cells and 22 nets rerouted; mutants 28 of 30 and 20 of 20 with survivor 11 caught on ECO 1's bench but not on this one (bench changed after this run); own checks and comparison passed
