@@ -316,3 +316,31 @@ A fresh clone of ``8016814``, whose design inputs and ``.ci/run`` are those
 of ``70f6022``, ran the same way from 00:34 to 00:52 UTC, alone on the
 machine. Every step passed, in 1,070 s of wall time (17.8 minutes): the
 bench chain took 1,059 s and the layout chain 1,052 s.
+
+With ECO 2's benches in place of ECO 1's, a fresh clone of ``778c24c``
+ran ``.ci/run`` the same way with an empty ``HOME``, but held to eight
+cores (``taskset``; layout chain 4 threads, bench chain 4 jobs), from 20:56
+to 21:07 UTC on 2026-12-22, while felgueiras4's whole run signoff-7 used
+seven other cores. Every step passed::
+
+    step                                     result    seconds
+    felgueiras4 files as generated           passed          0
+    ECO 1 configurations as generated        passed          0
+    ECO 2 configurations as generated        passed          0
+    model tests and vectors as generated     passed          2
+    bench, coverage and mutants              passed        582
+    four-slot bench                          passed         64
+    felgueiras4 bench                        passed         69
+    ECO 2 bench on the patched copy          passed        103
+    felgueiras4 ECO 2 bench on the patched copy passed        101
+    layout through placement                 passed         58
+    equivalence of the placed netlist        passed         44
+    early sign-off of the placed layout      passed        212
+    floorplan and scan targets               passed          2
+    wall time 663 s, 0 not passed, logs in build/ci
+
+The bench chain took 582 s at four jobs, against 994 s at four jobs in the
+first run above, although this run had fewer cores. The cause was not
+looked into, so the 11.1 minutes say nothing of how near CI is to its
+20-minute aim on the CI service. The commits after ``778c24c`` change only
+documents and run records.

@@ -14,6 +14,10 @@ every lane keeps that window on both edges (leads from 12.1 to 39.2 ps). At
 SS it is missed (leads from 1.8 to 46.8 ps), as the sign-off timing check
 reports (signoff/pending, ``runs/signoff-4.rst``).
 
+The same check on the layout of revision 2 (ECO 2), inside signoff-8 with
+that run's parasitics, gave this table row for row, so it is also the lane
+report of revision 2.
+
 ======  =======  ============  =================  =====  =====  =========  ======
 corner  antenna  pin           figure             least  most   limit      result
 ======  =======  ============  =================  =====  =====  =========  ======

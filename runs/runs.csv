@@ -97,3 +97,4 @@ release-1.3,signoff,65827,29394,54.2,29.2,0.0,7.0,0,0,signoff run --release on t
 eco1-a02db00098,eco1,65827,29394,54.8,14.1,0.0,6.3,,0,ECO 1: 25 cells added  65 nets drawn again  setup 14.1 to 14.1 ps  hold 6.3 to 6.3 ps; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
 eco2-c3fd0e7cdd,eco2,65843,29395,54.8,14.1,0.0,6.3,,0,ECO 2: 17 cells added  1 removed  21 nets drawn again  setup 14.1 to 14.1 ps  hold 6.3 to 6.3 ps; core_clk insertion 284.6/186.7 ps; skew 66.6/45.1 ps; SRAM lead 34.9 to 55.2/26.3 to 34.0 ps (SS/FF)
 signoff-7,signoff,65843,29395,54.2,29.2,0.0,7.0,0,0,make eco2-signoff of daeec2c from a clean checkout with --record: final and ECO 1 DEFs byte for byte as before; ECO 2 layout SIGNOFF OPEN with 28 checks passed; open only the four felgueiras_eco2 lane rows at ECO 1's figures; frozen 17/1/0 cells and 22 nets rerouted; mutants 29 of 30 and 19 of 20; own checks and the comparison with ECO 1's layout passed
+signoff-8,signoff,65843,29395,54.2,29.2,0.0,7.0,0,0,make signoff of 1f9399a from a clean checkout: released ECO 1 and ECO 2 DEFs byte for byte as before; SIGNOFF OPEN on all three (28 29 29 passed) with only each one's four lane rows open; record 17 of 17 on each; own checks and both comparisons passed

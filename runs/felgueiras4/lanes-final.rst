@@ -1,4 +1,9 @@
 Lane report of felgueiras4 signoff-2
+
+The same check on the layout of revision 2 (ECO 2), inside signoff-6 and
+signoff-7 with their parasitics, gave this table row for row, so it is
+also the lane report of revision 2.
+
 ====================================
 
 Written by ``make felgueiras4-check-lanes`` (``scripts/lane_arrivals.tcl``,

@@ -24,3 +24,4 @@ signoff-5-eco1,signoff,81974,37884,54.5,6.9,0.0,6.8,0,0,the same run on the ECO 
 release-1.3,signoff,81974,37884,54.5,6.9,0.0,6.8,0,0,signoff run signoff/felgueiras4_eco1.toml --release on the signoff-5 ECO build: SIGNOFF FAIL on slack alone; its four failing items are the four felgueiras4_eco1 pending lane rows; 29 checks passed and record matched signoff-5-eco1
 eco2-e7b6002f3a,eco2,81990,37885,54.5,0.1,0.0,5.3,,0,ECO 2: 17 cells added  1 removed  21 nets drawn again  setup 0.1 to 0.1 ps  hold 5.3 to 5.3 ps; core_clk insertion 306.9/203.0 ps; skew 66.8/48.4 ps; SRAM lead 44.4 to 52.4/28.4 to 35.9 ps (SS/FF)
 signoff-6,signoff,81990,37885,54.5,6.9,0.0,6.8,0,0,make felgueiras4-eco2-signoff of daeec2c from a clean checkout with --record: ECO 2 layout SIGNOFF OPEN with 28 checks passed; open only the four felgueiras4_eco2 lane rows; frozen 17/1/0 cells and 22 nets rerouted; mutants 28 of 30 and 20 of 20 with survivor 11 caught on ECO 1's bench but not on this one (bench changed after this run); own checks and comparison passed
+signoff-7,signoff,81990,37885,54.5,6.9,0.0,6.8,0,0,make felgueiras4-signoff of 1f9399a from a clean checkout: released ECO 1 and ECO 2 DEFs byte for byte as before; SIGNOFF OPEN on all three (28 29 29 passed) with only each one's four lane rows open; record 17 of 17 on each; ECO 2 mutants 29 of 30 and 20 of 20 (mutant 11 caught); own checks and both comparisons passed
