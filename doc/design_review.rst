@@ -50,9 +50,9 @@ First review
      - A disabled slot kept feeding its last sample (a steady tone), and a
        closed clock gate kept the synchronous reset from its flops.
      - serious
-     - The synchronized reset opens every gate. A disabled slot adds its
-       suffix to zeros, flushes its interpolators, goes idle, then gates. An
-       idle slot contributes zero.
+     - The synchronized reset opens the gate of every unit that has a
+       reset. A disabled slot adds its suffix to zeros, flushes its
+       interpolators, goes idle, then gates. An idle slot contributes zero.
      - run ``disable``
    * - 5
      - Two configuration writes in consecutive cycles found the held register

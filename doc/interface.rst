@@ -266,9 +266,15 @@ single transfers.
 
 Registers in the hclk domain are read with no wait state. Configuration
 writes take effect in the core domain by a request and acknowledge between
-the domains, three to four hclk cycles. A configuration write completes at
-once (OKAY) when no earlier request is waiting for its acknowledge, and is
-otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives.
+the domains. In simulation at 250 MHz against 1 GHz the hclk side sees the
+acknowledge at the third hclk edge after the write's OKAY, or the fourth
+when the core_clk and hclk edges coincide. A configuration write completes
+at once (OKAY) when no earlier request is waiting for its acknowledge, and
+is otherwise held with ``ahb_hreadyout`` low until that acknowledge arrives.
+A write held behind another completes at the fifth hclk edge after the
+earlier write's OKAY, or the sixth when the edges coincide. In silicon each
+crossing may take up to 1 ns and each synchronizer may resolve a cycle
+late, which adds up to two hclk cycles: it completes by the seventh edge.
 Every ``STATUS`` write is a request to the core, held and acknowledged as a
 configuration write is. A ``SLOT_CFG`` write always takes one wait state,
 because its mode check is made on the write data. Accesses to core status
@@ -286,9 +292,9 @@ the seventh edge on is counted. ``DROP`` and ``BAD_SLOT`` pass one more core
 flop, and every flag two hclk flops, on the way back. So a ``STATUS`` read
 whose data phase starts four or more hclk cycles after the write's OKAY
 reads the cleared flags low, and a read whose data phase starts three cycles
-after it can still read them set. In silicon each crossing may take up to
-1 ns and each synchronizer may resolve a cycle late, which adds up to two
-hclk cycles. Software should wait six.
+after it can still read them set. In silicon the crossings and
+synchronizers add up to two hclk cycles, as above. Software should wait
+six.
 
 ``STATUS.UNDERFLOW`` is cleared in the dac_clk domain and not through the
 core. A ``STATUS`` write with bit 16 set makes one clear when its data
@@ -647,8 +653,17 @@ A synchronizer that resolves late adds one cycle of its clock.
      - flag flop
    * - ``dac_rst_n``
      - ``DAC_RESET`` reads 1
-     - second or third hclk edge
+     - second to fourth hclk edge
      - two hclk flops
+
+After the rising edge at the pin the effects end at the same edges:
+``sc_ready`` rises at the third core_clk edge, ``CORE_RESET`` reads 0 and
+core status and twiddle accesses are answered from the second or third hclk
+edge (the core state flop now follows the core's link flop), and
+``DAC_RESET`` reads 0 from the second to fourth hclk edge. Configuration
+writes complete at once until the hclk side sees the core link up (table
+below), and the lanes stay low until four frames are in the FIFO (section
+"Converter interface").
 
 The clear of ``UNDERFLOW`` has no reset at either end, so a clear once made
 reaches the flag whatever the hclk or core domain does. A ``STATUS`` write

@@ -364,7 +364,9 @@ lane budget carries no scan mux delay. Only the launch flops are behind it.
 Clock gates stop a slot's engine and interpolators while the slot is idle.
 Every flop has a synchronous reset or none. Each reset input passes two flops
 in its own domain. The synchronized reset of a domain also opens every clock
-gate in it, so a gated unit is reset too.
+gate in it, so a gated unit is reset too, except the gates of the FIFO
+entries, which have no reset and change only when written (section
+"ECO 2").
 
 The SRAM inputs need about 50 ps of hold, more than a flop's clock to
 output at FF. Each SRAM's clock pin therefore leads the flops that drive it
